@@ -173,9 +173,10 @@ proc branch_error {branch target} {
 # Each branch first takes the net above the nearest leaf buffer, which gives its own delay from its
 # input to its sinks. It then moves to the tap above that leaf whose arrival plus that delay comes
 # nearest to the registers' mean arrival at the slow corner. The wire up to a distant tap adds delay,
-# so two more rounds move a branch that lands over 8 ps off by one tap where that comes nearer. The
-# netlist is changed only between measurements, since each change retimes the design.
-proc hang_branches {branches target} {
+# so further rounds move a branch that lands over 20 ps off the registers' new mean by one tap, or one
+# over 8 ps off by a repeater in its feed, where that comes nearer. A feed chain is laid from its tap's driver each round. The netlist is changed only between measurements, since each change retimes the
+# design.
+proc hang_branches {branches target rounds} {
     set leaves [leaf_buffers]
     set nearest {}
     set taps {}
@@ -204,28 +205,67 @@ proc hang_branches {branches target} {
         }
         lappend chosen $best
     }
-    for {set round 0} {$round < 3} {incr round} {
+    for {set round 0} {$round <= $rounds} {incr round} {
+        set position 0
         foreach branch $branches branch_taps $taps index $chosen {
-            set input [lindex $branch 0]
+            lassign $branch input sinks chain centre
+            set net [lindex $branch_taps $index 0]
             $input disconnect
-            $input connect [lindex $branch_taps $index 0]
+            $input connect $net
+            set driver [net_driver $net]
+            if {[llength $chain] && $driver ne ""} {
+                while {[llength $chain] < [chain_length [$driver getLocation] $centre]} {
+                    set chain [chain_grow $chain]
+                }
+                spread_chain $chain [$driver getLocation] $centre
+                lset branches $position 2 $chain
+            }
+            incr position
         }
         estimate_parasitics -placement
+        lassign [::clock_arrival::measure clk] name registers means
+        set target [sta::time_sta_ui [dict get $means slow]]
         set errors [lmap branch $branches {branch_error $branch $target}]
-        if {$round == 2} break
+        if {$round == $rounds} break
         set moved {}
-        foreach branch_taps $taps index $chosen error $errors {
+        set trimmed {}
+        foreach branch $branches branch_taps $taps index $chosen error $errors {
+            lassign $branch input sinks chain centre
+            set best $error
             set step [expr {$error > 0 ? 1 : -1}]
             set next [expr {$index + $step}]
-            if {abs($error) > 8 && $next >= 0 && $next < [llength $branch_taps]} {
+            if {abs($error) > 20 && $next >= 0 && $next < [llength $branch_taps]} {
                 set shift [expr {[lindex $branch_taps $next 1] - [lindex $branch_taps $index 1]}]
-                if {abs($error + $shift) < abs($error)} {
-                    set index $next
+                if {abs($error + $shift) < abs($best)} {
+                    set best [expr {$error + $shift}]
+                    set choice tap
+                }
+            }
+            # a repeater more or less in the chain trims about 14 ps, keeping repeaters 35 um apart at most
+            if {abs($error) > 8 && [llength $chain]} {
+                set driver [net_driver [lindex $branch_taps $index 0]]
+                set from [expr {$driver eq "" ? $centre : [$driver getLocation]}]
+                if {$error < 0 && abs($error + 14) < abs($best)} {
+                    set best [expr {$error + 14}]
+                    set choice grow
+                } elseif {$error > 0 && [llength $chain] > [chain_length $from $centre] \
+                        && abs($error - 14) < abs($best)} {
+                    set best [expr {$error - 14}]
+                    set choice shrink
+                }
+            }
+            if {$best != $error} {
+                switch $choice {
+                    tap {set index $next}
+                    grow {set chain [chain_grow $chain]}
+                    shrink {set chain [chain_shrink $chain]}
                 }
             }
             lappend moved $index
+            lappend trimmed [list $input $sinks $chain $centre]
         }
         set chosen $moved
+        set branches $trimmed
     }
     foreach branch $branches branch_taps $taps index $chosen error $errors {
         puts [format "flow: %s hung on %s, sinks %+.1f ps off the mean" \
@@ -260,10 +300,76 @@ foreach gate $gates {
 # Hang the SRAMs and the clock gates on the register tree
 lassign [::clock_arrival::measure clk] name registers means
 set target [sta::time_sta_ui [dict get $means slow]]
-set chosen [hang_branches $branches $target]
+set chosen [hang_branches $branches $target 0]
+
+# Input pins on a net
+proc input_terms {net} {
+    set terms {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            lappend terms $term
+        }
+    }
+    return $terms
+}
+
+# Repeaters needed to keep them 35 um apart along an L between two points
+proc chain_length {from to} {
+    set length [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+    return [expr {max(1, int(ceil($length / 35000.0)))}]
+}
+
+# Add a repeater at the end of a chain, ahead of what the chain drives
+proc chain_grow {chain} {
+    set last [lindex $chain end]
+    set net [[$last findITerm Y] getNet]
+    set repeater [clock_buffer clkbuf_gate_trim_[incr ::trim_index] [$last getMaster] {*}[$last getLocation]]
+    foreach term [input_terms $net] {
+        $term disconnect
+        $term connect [[$repeater findITerm Y] getNet]
+    }
+    [$repeater findITerm A] connect $net
+    return [concat $chain [list $repeater]]
+}
+
+# Take the last repeater out of a chain
+proc chain_shrink {chain} {
+    set last [lindex $chain end]
+    set input [[$last findITerm A] getNet]
+    set output [[$last findITerm Y] getNet]
+    foreach term [input_terms $output] {
+        $term disconnect
+        $term connect $input
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    return [lrange $chain 0 end-1]
+}
+set trim_index 0
+
+# Spread a chain of buffers along an L from one point towards another, the first at the start
+proc spread_chain {chain from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set count [llength $chain]
+    for {set k 0} {$k < $count} {incr k} {
+        set buffer [lindex $chain $k]
+        set along [expr {$length * $k / $count}]
+        if {$along <= abs($dx)} {
+            $buffer setLocation [expr {round($x0 + ($dx < 0 ? -$along : $along))}] $y0
+        } else {
+            set rest [expr {$along - abs($dx)}]
+            $buffer setLocation $x1 [expr {round($y0 + ($dy < 0 ? -$rest : $rest))}]
+        }
+    }
+}
 
 # Drive the clock gates that share a tap in one place from one buffer, and hang those buffers again
-# Taps lie up to four levels above the leaves, and their wires out to single gates had a slew of 110 ps.
+# Taps lie up to four levels above the leaves, and their wires out to single gates had a slew of 110 ps,
+# so each such buffer is fed from beside its tap's driver through repeaters 35 um apart.
 set groups {}
 foreach choice $chosen {
     lassign $choice input net
@@ -275,6 +381,7 @@ set gate_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
 set branches {}
 set index 0
 dict for {tap inputs} $groups {
+    set driver [net_driver [$block findNet $tap]]
     while {[llength $inputs]} {
         lassign [[lindex $inputs 0] getAvgXY] -> x0 y0
         set members {}
@@ -290,20 +397,33 @@ dict for {tap inputs} $groups {
         set inputs $rest
         set xs [lmap input $members {lindex [$input getAvgXY] 1}]
         set ys [lmap input $members {lindex [$input getAvgXY] 2}]
-        set buffer [clock_buffer clkbuf_gate_$index $gate_buffer \
-            [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set start [expr {$driver eq "" ? $centre : [$driver getLocation]}]
+        set chain {}
+        set previous ""
+        for {set k 0} {$k < [chain_length $start $centre]} {incr k} {
+            set repeater [clock_buffer clkbuf_gate_feed_${index}_$k $gate_buffer {*}$start]
+            if {$previous ne ""} {
+                [$repeater findITerm A] connect [[$previous findITerm Y] getNet]
+            }
+            lappend chain $repeater
+            set previous $repeater
+        }
+        spread_chain $chain $start $centre
+        set buffer [clock_buffer clkbuf_gate_$index $gate_buffer {*}$centre]
+        [$buffer findITerm A] connect [[$previous findITerm Y] getNet]
         set sinks {}
         foreach input $members {
             $input disconnect
             $input connect [[$buffer findITerm Y] getNet]
             lappend sinks {*}[register_pins_below [[[$input getInst] findITerm GCLK] getNet]]
         }
-        lappend branches [list [$buffer findITerm A] $sinks]
+        lappend branches [list [[lindex $chain 0] findITerm A] $sinks $chain $centre]
         incr index
     }
 }
 puts "flow: [llength $gates] clock gates driven from [llength $branches] buffers"
-hang_branches $branches $target
+hang_branches $branches $target 6
 
 global_connect
 

@@ -3,10 +3,12 @@ source flow/common.tcl
 source flow/backend.tcl
 load_built_checkpoint 5_2_route.odb
 
-# Fill every row; the taps stay where they are
-# Plain fillers only, since decap cells placed after routing can break spacing to the wires.
-set fillers [lmap size {"" xp5} {format FILLER%s_ASAP7_75t_%s $size [dict get $lef_tag [lindex $vt_list 0]]}]
-unset_dont_use $fillers
+# Fill every row with fillers of each flavour, which the placer matches to the neighbouring implant
+# Plain fillers only, since decap cells placed after routing can break spacing to the wires. The taps stay.
+set fillers {}
+foreach vt $vt_list {
+    lappend fillers FILLER_ASAP7_75t_[dict get $lef_tag $vt] FILLERxp5_ASAP7_75t_[dict get $lef_tag $vt]
+}
 filler_placement $fillers
 global_connect
 check_placement -verbose
