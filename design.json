@@ -67,7 +67,8 @@
       "+test=frames +verilator+rand+reset+2 +verilator+seed+4",
       "+test=regs +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=reset_traffic +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_traffic +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=egress_room +verilator+rand+reset+2 +verilator+seed+8"
     ]
   },
   "spec": "doc/plan.rst",

@@ -50,7 +50,8 @@
       "+test=tokens +verilator+rand+reset+2 +verilator+seed+5",
       "+test=frames +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=regs +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=regs +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=sweep +verilator+rand+reset+2 +verilator+seed+9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -26,7 +26,9 @@ by their record in ``runs/``.
        and drops its write when a lookup wrote the bucket in between.
      - ``flow_slice_tb +test=workload`` and ``condor_ftu_tb +test=workload``
        (``lookup_mpps`` at least 333), ``flow_slice_tb +test=latency`` and
-       ``condor_ftu_tb +test=latency`` (sweeper busy, every arrival phase)
+       ``condor_ftu_tb +test=latency`` (sweeper busy, every arrival phase),
+       ``flow_slice_tb +test=sweep`` (a slot writing the bucket while the
+       sweeper waits to write it)
    * - R2
      - The session token was taken after the entry was written unselected. At
        pressure 3 the second frame of a new selected flow, three cycles
@@ -229,8 +231,9 @@ by their record in ``runs/``.
        discarded for lack of space.
      - ``condor_ftu_tb +test=egress`` (bridge stalled while all four ports
        send, stores full, every passed frame delivered),
-       ``flow_slice_tb +test=frames`` (``fwd_room`` low stops the MAC). The
-       exact three-port case above is not a run of its own yet
+       ``flow_slice_tb +test=frames`` (``fwd_room`` low stops the MAC),
+       ``condor_ftu_tb +test=egress_room`` (the exact case, each port in turn
+       holding two frames and a SYN)
    * - R26
      - After a core reset the MAC starts with a new frame, yet each slice
        ignored beats up to the first ``tlast``. The first frame on every port,

@@ -26,14 +26,16 @@ SLICE_RUNS := +test=workload,+verilator+rand+reset+2,+verilator+seed+1 \
   +test=tokens,+verilator+rand+reset+2,+verilator+seed+5 \
   +test=frames,+verilator+rand+reset+2,+verilator+seed+6 \
   +test=reset,+verilator+rand+reset+2,+verilator+seed+7 \
-  +test=regs,+verilator+rand+reset+2,+verilator+seed+8
+  +test=regs,+verilator+rand+reset+2,+verilator+seed+8 \
+  +test=sweep,+verilator+rand+reset+2,+verilator+seed+9
 TOP_RUNS := +test=workload,+verilator+rand+reset+2,+verilator+seed+1 \
   +test=latency,+verilator+rand+reset+2,+verilator+seed+2 \
   +test=egress,+verilator+rand+reset+2,+verilator+seed+3 \
   +test=frames,+verilator+rand+reset+2,+verilator+seed+4 \
   +test=regs,+verilator+rand+reset+2,+verilator+seed+5 \
   +test=reset_sweep,+verilator+rand+reset+2,+verilator+seed+6 \
-  +test=reset_traffic,+verilator+rand+reset+2,+verilator+seed+7
+  +test=reset_traffic,+verilator+rand+reset+2,+verilator+seed+7 \
+  +test=egress_room,+verilator+rand+reset+2,+verilator+seed+8
 
 SLICE_CASES := $(wildcard tests/cases/slice_*.hex)
 TOP_CASES := $(wildcard tests/cases/top_*.hex)

@@ -8,6 +8,7 @@ module condor_ftu_tb;
   localparam logic [7:0] OP_NOTE = 8'h01;
   localparam logic [7:0] OP_WAIT = 8'h02;
   localparam logic [7:0] OP_FRAME = 8'h10;
+  localparam logic [7:0] OP_BEAT = 8'h11;
   localparam logic [7:0] OP_CFG_WRITE = 8'h20;
   localparam logic [7:0] OP_CFG_READ = 8'h21;
   localparam logic [7:0] OP_CFG_RANGE = 8'h22;
@@ -774,6 +775,183 @@ module condor_ftu_tb;
     end
   endtask
 
+  // Egress room run: ports other than the holder send one 64-beat frame each, so the holder keeps one
+  // 64-beat frame while a second fills its 128-beat store, and a SYN follows that must wait for room.
+  // The holder's mac_tready must stay low for ROOM_STALL_MIN cycles with a beat waiting, well short of
+  // the 192 cycles that the other three frames take on emu_.
+  localparam int ROOM_BEATS = 64;
+  localparam int ROOM_STALL_MIN = 32;
+  localparam logic [31:0] ROOM_FLAGS = 32'h0000_0103;
+  localparam logic [15:0] ADDR_PORT_COUNT = 16'h0040;
+  localparam logic [15:0] SLICE_COMMIT = 16'h0018;
+  localparam logic [15:0] SLICE_CLASS_PKT = 16'h0108;
+  localparam logic [15:0] SLICE_CLASS_LEVEL = 16'h0400;
+  localparam logic [15:0] SLICE_STATS = 16'h0800;
+  localparam int ROW_SYN = 35;
+
+  int built = 0;
+  int room_port = -1;
+  int room_taken = 0;
+  int room_sent = 0;
+  int room_held = 0;
+  int room_stall = 0;
+  int room_longest = 0;
+  int room_before = 0;
+  longint room_first_out = -1;
+  longint room_syn = -1;
+
+  // Beat of an IPv4 frame from port and flow: UDP data, or a TCP SYN
+  function automatic logic [255:0] room_beat(input int port, input int flow, input logic syn, input int length,
+                                             input int beat);
+    logic [7:0] head [48];
+    logic [255:0] data;
+    int b;
+    head = '{8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'(16 + port), 8'h02, 8'h00, 8'h00, 8'h00, 8'h01, 8'(flow),
+             8'h08, 8'h00, 8'h45, 8'h00, 8'((length - 14) >> 8), 8'(length - 14), 8'h00, 8'(flow), 8'h00, 8'h00,
+             8'd64, syn ? 8'd6 : 8'd17, 8'h00, 8'h00, 8'd10, 8'(port), 8'd0, 8'(flow), 8'd192, 8'd168, 8'd1,
+             8'd1, 8'h07, 8'(flow), 8'h13, 8'(port), 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
+             8'h50, 8'h02};
+
+    // Put a UDP header in place of the TCP sequence number
+    if (!syn) begin
+      head[38] = 8'((length - 34) >> 8);
+      head[39] = 8'(length - 34);
+      head[46] = 8'h5A;
+      head[47] = 8'hA5;
+    end
+    for (int k = 0; k < 32; k++) begin
+      b = 32 * beat + k;
+      data[8*k +: 8] = b < 48 ? head[b] : 8'(b * 13 + flow * 7 + port);
+    end
+    return data;
+  endfunction
+
+  // Queue a frame that must pass and appear whole on emu_ (ROOM_FLAGS: passed, sent, header in beat 1)
+  function automatic void queue_room(input int port, input longint offer, input int beats, input logic syn,
+                                     input int flow);
+    int slot = queue_tail[port] % RING;
+    queue_rec[port][slot] = built;
+    queue_offer[port][slot] = offer;
+    queue_resume[port][slot] = 0;
+    queue_tail[port]++;
+    vectors[built] = {OP_FRAME, 8'(port), 16'(beats), 32'd0, ROOM_FLAGS, 256'd0};
+    built++;
+    for (int beat = 0; beat < beats; beat++) begin
+      vectors[built] = {OP_BEAT, 8'(port), 15'd0, beat == beats - 1, 32'd0, 32'hFFFF_FFFF,
+                        room_beat(port, flow, syn, 32 * beats, beat)};
+      built++;
+    end
+  endfunction
+
+  // Follow the holder port's beats, stalls and its SYN
+  always @(posedge clk) begin
+    if (room_port >= 0 && armed && !in_reset) begin
+      if (mac_tvalid[room_port] && mac_tready[room_port]) begin
+        if (room_taken == 2 * ROOM_BEATS) room_syn = cycle;
+        room_taken++;
+      end
+      if (emu_tvalid && emu_tready) begin
+        if (int'(emu_tdest) == room_port) begin
+          if (room_first_out < 0) room_first_out = cycle;
+          room_sent++;
+        end else if (emu_tlast && room_first_out < 0) begin
+          room_before++;
+        end
+      end
+      if (room_taken - room_sent > room_held) room_held = room_taken - room_sent;
+      if (mac_tvalid[room_port] && !mac_tready[room_port]) begin
+        room_stall++;
+        if (room_stall > room_longest) room_longest = room_stall;
+      end else begin
+        room_stall = 0;
+      end
+    end
+  end
+
+  // One round with the given holder; the port after it sends first, so the holder is served last
+  task automatic room_round(input int holder);
+    longint start;
+    drain(2000, 20);
+    start = cycle;
+    room_taken = 0;
+    room_sent = 0;
+    room_held = 0;
+    room_stall = 0;
+    room_longest = 0;
+    room_before = 0;
+    room_first_out = -1;
+    room_syn = -1;
+    room_port = holder;
+    $display("[%0d] egress_room: port %0d holds two 64-beat frames, then a SYN", cycle, holder);
+    queue_room((holder + 1) % 4, start + 4, ROOM_BEATS, 1'b0, 8 * holder + 1);
+    queue_room((holder + 2) % 4, start + 12, ROOM_BEATS, 1'b0, 8 * holder + 2);
+    queue_room((holder + 3) % 4, start + 12, ROOM_BEATS, 1'b0, 8 * holder + 3);
+    queue_room(holder, start + 12, ROOM_BEATS, 1'b0, 8 * holder + 4);
+    queue_room(holder, start + 12, ROOM_BEATS, 1'b0, 8 * holder + 5);
+    queue_room(holder, start + 12, 2, 1'b1, 8 * holder + 6);
+    drain(4000, 20);
+    room_port = -1;
+
+    $display("[%0d] egress_room: port %0d stalled %0d cycles and took its SYN %0d cycles after its first beat left",
+             cycle, holder, room_longest, room_syn - room_first_out);
+    $display("[%0d] egress_room: port %0d held at most %0d beats between mac_ and emu_", cycle, holder, room_held);
+    if (room_before < 3) begin
+      fail($sformatf("port %0d sent its first frame after %0d frames of other ports, not 3", holder, room_before));
+    end
+    if (room_longest < ROOM_STALL_MIN) begin
+      fail($sformatf("port %0d stalled at most %0d cycles, so its store never filled", holder, room_longest));
+    end
+    if (room_syn < 0 || room_first_out < 0 || room_syn <= room_first_out) begin
+      fail($sformatf("port %0d took its SYN at cycle %0d, before its first frame began on emu_ at cycle %0d",
+                     holder, room_syn, room_first_out));
+    end
+    if (room_taken != 2 * ROOM_BEATS + 2 || room_sent != room_taken) begin
+      fail($sformatf("port %0d took %0d beats and sent %0d, expected %0d", holder, room_taken, room_sent,
+                     2 * ROOM_BEATS + 2));
+    end
+  endtask
+
+  task automatic egress_room();
+    logic [15:0] slice_base;
+    $display("[%0d] egress_room: reset from the start state", cycle);
+    @(posedge clk);
+    apply_reset(3, 40, 1'b0);
+    poll_ready(2000);
+    ahb_read_check(ADDR_ID, 32'h4654_0100, 32'hFFFF_FFFF, 1'b0);
+    ahb_read_check(ADDR_STATUS, 32'h0000_0001, 32'h0000_00F1, 1'b0);
+
+    // Give class 0 sixteen packet tokens and no refill in every slice
+    for (int s = 0; s < 4; s++) begin
+      slice_base = 16'h1000 * 16'(s + 1);
+      ahb_write_check(slice_base + SLICE_CLASS_PKT, 32'd16, 1'b0);
+      ahb_write_check(slice_base + SLICE_COMMIT, 32'd1, 1'b0);
+    end
+    for (int holder = 0; holder < 4; holder++) room_round(holder);
+    drain(2000, 100);
+
+    // Check that every frame was sent and none discarded, and that each slice counted five data frames
+    // and one SYN
+    $display("[%0d] egress_room: port counters, token levels and stats rows", cycle);
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 5; i++) begin
+        ahb_read_check(ADDR_PORT_COUNT + 16'(32 * p + 4 * i), i == 0 ? 32'd6 : 32'd0, 32'hFFFF_FFFF, 1'b0);
+      end
+    end
+    ahb_read_check(ADDR_STATUS, 32'h0000_0001, 32'h0000_00F1, 1'b0);
+    for (int s = 0; s < 4; s++) begin
+      slice_base = 16'h1000 * 16'(s + 1);
+      ahb_read_check(slice_base + SLICE_CLASS_LEVEL, 32'd11, 32'hFFFF_FFFF, 1'b0);
+      for (int w = 0; w < 8; w++) begin
+        ahb_read_check(slice_base + SLICE_STATS + 16'(4 * w), w == 0 ? 32'd5 : w == 2 ? 32'd10240 : 32'd0,
+                       32'hFFFF_FFFF, 1'b0);
+      end
+      for (int w = 0; w < 8; w++) begin
+        ahb_read_check(slice_base + SLICE_STATS + 16'(32 * ROW_SYN + 4 * w), w == 0 ? 32'd1 : w == 2 ? 32'd64 : 32'd0,
+                       32'hFFFF_FFFF, 1'b0);
+      end
+    end
+  endtask
+
   // Follow the records
   initial begin
     automatic int pc = 0;
@@ -791,8 +969,14 @@ module condor_ftu_tb;
     if ($value$plusargs("cases=%s", case_dir)) begin
     end
     for (int i = 0; i < RECORDS; i++) vectors[i] = '0;
-    $readmemh({case_dir, "/top_", test_name, ".hex"}, vectors);
+    if (test_name != "egress_room") $readmemh({case_dir, "/top_", test_name, ".hex"}, vectors);
     $display("condor_ftu_tb: run %s", test_name);
+
+    // A run built in the bench leaves an empty record after its own, so the loop below ends at once
+    if (test_name == "egress_room") begin
+      egress_room();
+      pc = built;
+    end
 
     // The register run also holds ahb_hrdata to zero outside the last cycle of each read, and reports the first miss
     check_hrdata = test_name == "regs";

@@ -8,6 +8,7 @@ module flow_slice_tb;
   localparam logic [7:0] OP_NOTE = 8'h01;
   localparam logic [7:0] OP_WAIT = 8'h02;
   localparam logic [7:0] OP_FRAME = 8'h10;
+  localparam logic [7:0] OP_BEAT = 8'h11;
   localparam logic [7:0] OP_CFG_WRITE = 8'h20;
   localparam logic [7:0] OP_CFG_READ = 8'h21;
   localparam logic [7:0] OP_CFG_RANGE = 8'h22;
@@ -442,6 +443,208 @@ module flow_slice_tb;
     base = cycle;
   endtask
 
+  // Wait for the clear after a reset and check the ready bit
+  task automatic poll_ready();
+    logic [31:0] rdata;
+    logic ok;
+    while (cycle < release_cycle + CLEAR_CYCLES + 4) @(posedge clk);
+    cfg_access(1'b0, 10'h000, 32'd0, rdata, ok);
+    while (ok && !rdata[8] && cycle < release_cycle + CLEAR_CYCLES + 400) begin
+      cfg_access(1'b0, 10'h000, 32'd0, rdata, ok);
+    end
+    if (cycle > release_cycle + CLEAR_CYCLES + 24) begin
+      fail($sformatf("INFO ready bit set only %0d cycles after reset", cycle - release_cycle));
+    end
+    base = cycle;
+  endtask
+
+  // Sweep run: one bucket takes a new flow in its free way every few cycles while the sweeper passes it
+  // again and again, so that lookups keep writing the bucket between the sweeper's read and its write
+  localparam logic [7:0] SWEEP_BUCKET = 8'hA7;
+  localparam int SWEEP_POOL = 16;
+  localparam int SWEEP_INSERTS = 1500;
+  localparam int SWEEP_ROUNDS = 4;
+  localparam int SWEEP_FLOW_TIMEOUT = 30000;
+  localparam logic [7:0] TCP_FIN = 8'h01;
+  localparam logic [7:0] TCP_ACK = 8'h10;
+  localparam logic [9:0] REG_TIME_PRESCALE = 10'h002;
+  localparam logic [9:0] REG_FLOW_TIMEOUT = 10'h003;
+  localparam logic [9:0] REG_CLOSE_TIMEOUT = 10'h004;
+  localparam logic [9:0] REG_COMMIT = 10'h006;
+  localparam logic [9:0] REG_CLASS_SES = 10'h043;
+  localparam logic [9:0] REG_CLASS_LEVEL = 10'h100;
+  localparam logic [9:0] REG_STATS = 10'h200;
+  localparam int ROW_FIN = 36;
+  localparam int ROW_REFUSED = 42;
+
+  int built = 0;
+  int frames_built = 0;
+
+  function automatic logic [63:0] rotl64(input logic [63:0] value, input int amount);
+    return amount == 0 ? value : (value << amount) | (value >> (64 - amount));
+  endfunction
+
+  function automatic logic [31:0] rotl32(input logic [31:0] value, input int amount);
+    return amount == 0 ? value : (value << amount) | (value >> (32 - amount));
+  endfunction
+
+  // Bucket (bits 39:32) and signature of an IPv4 tuple, hashed in canonical order
+  function automatic logic [39:0] tuple_hash(input logic [31:0] src, input logic [31:0] dst,
+                                             input logic [15:0] sport, input logic [15:0] dport,
+                                             input logic [7:0] proto);
+    logic [143:0] first;
+    logic [143:0] second;
+    logic [143:0] low;
+    logic [143:0] high;
+    logic [319:0] key;
+    logic [63:0] folded;
+    logic [31:0] signature;
+    first = {96'd0, src, sport};
+    second = {96'd0, dst, dport};
+    low = first > second ? second : first;
+    high = first > second ? first : second;
+    key = {24'd0, proto, high[15:0], low[15:0], high[143:16], low[143:16]};
+    folded = '0;
+    for (int k = 0; k < 5; k++) folded ^= rotl64(key[64*k +: 64], 13 * k);
+    signature = folded[31:0] ^ rotl32(folded[63:32], 7);
+    return {signature[7:0] ^ signature[15:8] ^ signature[23:16] ^ signature[31:24], signature};
+  endfunction
+
+  // Queue a 64-byte IPv4 TCP frame from src:sport to 192.168.0.1:80 with its expected verdict
+  function automatic void queue_tcp(input logic [31:0] src, input logic [15:0] sport, input logic [7:0] tcp_flags,
+                                    input logic pass, input longint offer);
+    logic [7:0] bytes [64];
+    logic [255:0] data;
+    int record = built;
+    for (int b = 0; b < 64; b++) bytes[b] = 8'(b * 29 + frames_built);
+
+    // Ethernet, IPv4 and TCP headers
+    bytes[0:5] = '{8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h10};
+    bytes[6:11] = '{8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h20};
+    bytes[12:15] = '{8'h08, 8'h00, 8'h45, 8'h00};
+    bytes[16:23] = '{8'h00, 8'd50, 8'h12, 8'h34, 8'h00, 8'h00, 8'd64, 8'd6};
+    bytes[24:25] = '{8'h00, 8'h00};
+    {bytes[26], bytes[27], bytes[28], bytes[29]} = src;
+    bytes[30:33] = '{8'd192, 8'd168, 8'd0, 8'd1};
+    {bytes[34], bytes[35]} = sport;
+    bytes[36:37] = '{8'd0, 8'd80};
+    bytes[38:45] = '{8'h00, 8'h00, 8'h10, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    bytes[46] = 8'h50;
+    bytes[47] = tcp_flags;
+
+    vectors[built] = {OP_FRAME, 8'd0, 16'd2, 32'd0, 8'd0, 8'(frames_built), 8'd1, 7'd0, pass, 256'd0};
+    built++;
+    for (int beat = 0; beat < 2; beat++) begin
+      for (int k = 0; k < 32; k++) data[8*k +: 8] = bytes[32*beat + k];
+      vectors[built] = {OP_BEAT, 8'd0, 15'd0, beat == 1, 32'd0, 32'hFFFF_FFFF, data};
+      built++;
+    end
+    queue_rec[queue_tail % RING] = record;
+    queue_offer[queue_tail % RING] = offer;
+    queue_resume[queue_tail % RING] = 0;
+    queue_tail++;
+    frames_built++;
+  endfunction
+
+  task automatic write_register(input logic [9:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic ok;
+    cfg_access(1'b1, addr, data, rdata, ok);
+  endtask
+
+  task automatic check_register(input logic [9:0] addr, input logic [31:0] expected);
+    logic [31:0] rdata;
+    logic ok;
+    cfg_access(1'b0, addr, 32'd0, rdata, ok);
+    reads_checked++;
+    if (ok && rdata != expected) fail($sformatf("read 0x%03h gave 0x%08h, expected 0x%08h", addr, rdata, expected));
+  endtask
+
+  // Check one stats row against packet counts of 64-byte frames
+  task automatic check_row(input int row, input int passed, input int dropped);
+    logic [63:0] words [4];
+    words = '{64'(passed), 64'(64 * passed), 64'(dropped), 64'(64 * dropped)};
+    for (int w = 0; w < 8; w++) check_register(REG_STATS + 10'(8 * row + w), words[w / 2][32 * (w % 2) +: 32]);
+  endtask
+
+  task automatic sweep_run();
+    logic [31:0] src [9 + SWEEP_POOL];
+    logic [15:0] sport [9 + SWEEP_POOL];
+    logic [39:0] hash;
+    int found = 0;
+    int unsigned gap_state = 7;
+    longint start;
+    longint at;
+    int flow;
+
+    $display("[%0d] sweep: reset from the start state", cycle);
+    apply_reset(40, 1'b0);
+    poll_ready();
+
+    // Find nine flows and a pool of flows that all hash to one bucket
+    for (int i = 0; found < 9 + SWEEP_POOL; i++) begin
+      hash = tuple_hash(32'h0A00_0000 + 32'(i), 32'hC0A8_0001, 16'(1024 + i), 16'd80, 8'd6);
+      if (hash[39:32] == SWEEP_BUCKET) begin
+        src[found] = 32'h0A00_0000 + 32'(i);
+        sport[found] = 16'(1024 + i);
+        found++;
+      end
+    end
+
+    // Tick every cycle, keep open flows through a round and expire closed flows two ticks after their FIN
+    $display("[%0d] sweep: tick per cycle, pressure 3, one session token per insert", cycle);
+    write_register(REG_TIME_PRESCALE, 32'd0);
+    write_register(REG_FLOW_TIMEOUT, 32'(SWEEP_FLOW_TIMEOUT));
+    write_register(REG_CLOSE_TIMEOUT, 32'd1);
+    write_register(REG_CLASS_SES, 32'(8 + SWEEP_ROUNDS * SWEEP_INSERTS));
+    write_register(REG_COMMIT, 32'd1);
+    prs_level <= 2'd3;
+    repeat (20) @(posedge clk);
+
+    // Fill the bucket with eight selected flows, refuse a ninth, then close the eighth
+    $display("[%0d] sweep: bucket 0x%02h filled, ninth flow refused, eighth closed", cycle, SWEEP_BUCKET);
+    start = cycle + 10;
+    for (int j = 0; j < 8; j++) queue_tcp(src[j], sport[j], TCP_ACK, 1'b1, start + 10 * j);
+    queue_tcp(src[8], sport[8], TCP_ACK, 1'b0, start + 80);
+    queue_tcp(src[7], sport[7], TCP_FIN | TCP_ACK, 1'b1, start + 90);
+
+    drain(400, 10);
+
+    // Insert each pool flow into the freed way, then close it so that the way is free again. Gaps of
+    // four and five cycles leave a free SRAM edge just before a slot, on which the sweeper can read the
+    // bucket that the slot then writes. Refresh the seven flows between rounds, which also shows that
+    // none of them was lost.
+    for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+      $display("[%0d] sweep: round %0d, %0d inserts into the freed way", cycle, round, SWEEP_INSERTS);
+      at = cycle + 10;
+      for (int k = 0; k < SWEEP_INSERTS; k++) begin
+        flow = 9 + (round * SWEEP_INSERTS + k) % SWEEP_POOL;
+        queue_tcp(src[flow], sport[flow], TCP_ACK, 1'b1, at);
+        gap_state = gap_state * 1103515245 + 12345;
+        at += 4 + (gap_state >> 16) % 2;
+        queue_tcp(src[flow], sport[flow], TCP_FIN | TCP_ACK, 1'b1, at);
+        gap_state = gap_state * 1103515245 + 12345;
+        at += 4 + (gap_state >> 16) % 2;
+      end
+      for (int j = 0; j < 7; j++) queue_tcp(src[j], sport[j], TCP_ACK, 1'b1, at + 10 + 10 * j);
+      drain(int'(at - cycle) + 400, 10);
+
+      // Check that every insert took one token, since a lost insert makes its FIN insert again
+      check_register(REG_CLASS_LEVEL, {16'((SWEEP_ROUNDS - 1 - round) * SWEEP_INSERTS), 16'd0});
+    end
+
+    // Show that a closed flow is not revived
+    queue_tcp(src[9], sport[9], TCP_ACK, 1'b0, cycle + 10);
+    drain(400, 80);
+
+    // Check the token level and the class, FIN and refused rows
+    $display("[%0d] sweep: token level and stats rows", cycle);
+    check_register(REG_CLASS_LEVEL, 32'd0);
+    check_row(0, 8 + SWEEP_ROUNDS * (SWEEP_INSERTS + 7), 1);
+    check_row(ROW_FIN, 1 + SWEEP_ROUNDS * SWEEP_INSERTS, 0);
+    check_row(ROW_REFUSED, 0, 1);
+  endtask
+
   // Follow the records
   initial begin
     automatic int pc = 0;
@@ -455,8 +658,14 @@ module flow_slice_tb;
     if ($value$plusargs("cases=%s", case_dir)) begin
     end
     for (int i = 0; i < RECORDS; i++) vectors[i] = '0;
-    $readmemh({case_dir, "/slice_", test_name, ".hex"}, vectors);
+    if (test_name != "sweep") $readmemh({case_dir, "/slice_", test_name, ".hex"}, vectors);
     $display("flow_slice_tb: run %s", test_name);
+
+    // A run built in the bench leaves an empty record after its own, so the loop below ends at once
+    if (test_name == "sweep") begin
+      sweep_run();
+      pc = built;
+    end
 
     forever begin
       case (rec_op(pc))
@@ -488,17 +697,7 @@ module flow_slice_tb;
                            rec_b(pc), rec_d(pc)[31:0]));
           end
         end
-        OP_POLL_READY: begin
-          while (cycle < release_cycle + CLEAR_CYCLES + 4) @(posedge clk);
-          cfg_access(1'b0, 10'h000, 32'd0, rdata, ok);
-          while (ok && !rdata[8] && cycle < release_cycle + CLEAR_CYCLES + 400) begin
-            cfg_access(1'b0, 10'h000, 32'd0, rdata, ok);
-          end
-          if (cycle > release_cycle + CLEAR_CYCLES + 24) begin
-            fail($sformatf("INFO ready bit set only %0d cycles after reset", cycle - release_cycle));
-          end
-          base = cycle;
-        end
+        OP_POLL_READY: poll_ready();
         OP_PRESSURE: prs_level <= rec_a(pc)[1:0];
         OP_ROOM: fwd_room <= rec_a(pc)[0];
         OP_DRAIN: drain(int'(rec_a(pc)), int'(rec_aux(pc)));

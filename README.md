@@ -57,9 +57,8 @@ Open:
   yet derived from the top's placement.
 - The slice is 37,888 cells against the planned 24,000, even at the smallest accepted
   `NUM_CLASSES` (runs/first_synthesis.rst).
-- Review case R25 is covered by a run with all four ports stalled, not by its exact three-port
-  case. The sweeper's write drop in its hold state (`rtl/flow_table.sv`) is reachable but no
-  run reaches it; the drop in its evaluation state cannot be reached.
+- The sweeper's write drop in its evaluation state (`rtl/flow_table.sv`) cannot be reached, since
+  the sweeper reads only at an edge where no slot starts; coverage lists that line as missed.
 - The RTL is not frozen.
 
 
