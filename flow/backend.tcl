@@ -79,8 +79,39 @@ proc clock_arrivals {} {
             dict set arrivals $corner [sta::get_full_name $pin] [sta::time_sta_ui $time]
         }
     }
-    foreach macro [get_cells -quiet -filter "ref_name =~ fakeram*"] {
-        set pin [get_pins [get_full_name $macro]/clk]
+    foreach pin [get_pins -quiet -of [get_cells -quiet -filter "ref_name =~ fake*"] -filter "name =~ *clk"] {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $times clk]} continue
+        dict for {corner time} [dict get $times clk] {
+            dict set arrivals $corner [get_full_name $pin] [sta::time_sta_ui $time]
+        }
+    }
+    return $arrivals
+}
+
+# Slice insertion delay at a corner in ps: the middle of the clock tree paths in the slice's timing view
+proc slice_insertion {corner} {
+    set file [open $::slice_views/flow_slice_$corner.lib]
+    set text [read $file]
+    close $file
+    if {![regexp {pin\("clk"\)(.*?)pin\(} $text -> clock_pin]} {
+        error "flow: no clk pin in the slice's $corner view"
+    }
+    set values {}
+    foreach kind {min max} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*.\s*values\("([-0-9.]+)"\)} $kind]
+        if {![regexp $pattern $clock_pin -> value]} {
+            error "flow: no ${kind}_clock_tree_path in the slice's $corner view"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Clock arrival in ps at each slice's clk pin, by corner
+proc slice_pin_arrivals {} {
+    set arrivals {}
+    foreach pin [get_pins -quiet -of [get_cells -quiet -filter "ref_name == flow_slice"] -filter "name == clk"] {
         set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
         if {![dict exists $times clk]} continue
         dict for {corner time} [dict get $times clk] {
@@ -96,12 +127,13 @@ proc report_clock_tree {stage} {
     set pins [clock_network_pins]
     set sinks [get_pins [sta::all_registers -clock_pins]]
     set arrivals [clock_arrivals]
+    set slices [slice_pin_arrivals]
     set summary {}
     foreach corner $::corners {
         set registers {}
         set macros {}
         dict for {pin time} [dict get $arrivals $corner] {
-            if {[string match *u_macro/clk $pin]} {
+            if {[string match *u_macro/*clk $pin]} {
                 lappend macros [format "%s %.1f" $pin $time]
             } else {
                 lappend registers $time
@@ -119,6 +151,15 @@ proc report_clock_tree {stage} {
             puts $file "$corner: macro clock $macro ps"
         }
         lappend summary [format "%s insertion %.0f-%.0f mean %.0f skew %.0f slew %.0f ps" $corner $low $high $mean [expr {$high - $low}] $slew]
+
+        # A slice's registers follow its pin by the insertion delay in its timing view
+        if {[dict exists $slices $corner]} {
+            set insertion [slice_insertion $corner]
+            dict for {pin time} [dict get $slices $corner] {
+                puts $file [format "%s: slice clock %s %.1f ps, its registers at %.1f ps, %+.1f ps off the top's mean" \
+                    $corner $pin $time [expr {$time + $insertion}] [expr {$time + $insertion - $mean}]]
+            }
+        }
     }
     close $file
     report_clock_skew -digits 1 >> $::out/reports/${stage}_clock.rpt

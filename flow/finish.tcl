@@ -42,6 +42,12 @@ foreach macro $macros {
     lappend lefs $platform/lef/$macro.lef
 }
 set cell_gds [lmap vt $vt_list {format %s/gds/asap7sc7p5t_28_%s_220121a.gds $platform [dict get $lef_tag $vt]}]
+
+# At the top, the slices come from their own routed GDS
+if {$level eq "condor_ftu"} {
+    lappend lefs $slice_views/flow_slice.lef
+    lappend cell_gds $slice_views/flow_slice.gds
+}
 set stream [open $out/stream_gds.py w]
 puts $stream {import pya
 
@@ -67,7 +73,7 @@ result.dbu = layout.dbu
 result.create_cell(design).copy_tree(top)
 
 # Stop on a cell without layout other than the SRAMs
-empty = [cell.name for cell in result.each_cell() if cell.is_empty() and not cell.name.startswith("fakeram")]
+empty = [cell.name for cell in result.each_cell() if cell.is_empty() and not cell.name.startswith("fake")]
 if empty:
     raise SystemExit("stream: cells without layout: " + " ".join(empty))
 result.write(gds_file)

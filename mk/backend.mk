@@ -3,14 +3,20 @@
 BACKEND_THREADS ?= 8
 BACKEND_CORNERS := slow fast
 BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl constraints/flow_slice.sdc
+TOP_BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl constraints/condor_ftu.sdc
+SLICE_VIEW_DIR := $(SLICE_BUILD)/views
+SLICE_FINAL_VIEWS := $(foreach corner,slow typical fast,$(SLICE_VIEW_DIR)/flow_slice_$(corner).lib)
+SLICE_EARLY_DIR := $(SLICE_BUILD)/views_grt
+SLICE_EARLY_VIEWS := $(foreach corner,slow typical fast,$(SLICE_EARLY_DIR)/flow_slice_$(corner).lib)
 VIEW_CORNERS := slow typical fast
 
 # Run one back-end stage of a level at both corners, logging beside its checkpoint and timing it
+# A third argument names the slice views that the top reads, the final ones by default.
 define backend_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	@echo "flow: $(1) $(notdir $(basename $(2)))"
 	set -o pipefail; start=$$(date +%s); \
-	LEVEL=$(1) THREADS=$(BACKEND_THREADS) CORNERS="$(BACKEND_CORNERS)" QT_QPA_PLATFORM=offscreen \
+	LEVEL=$(1) THREADS=$(BACKEND_THREADS) CORNERS="$(BACKEND_CORNERS)" SLICE_VIEWS=$(if $(3),$(3),$(SLICE_VIEW_DIR)) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -gui -threads $(BACKEND_THREADS) $(2) 2>&1 \
 	    | tee $(FLOW_BUILD)/$(1)/logs/$(notdir $(basename $(2))).log \
 	    | { grep -E '^(flow|macros|supplies|constraints|stream|Error|\[ERROR)|^[0-9]_[0-9a-z_]+:' || true; }; \
@@ -27,7 +33,7 @@ views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE_BUILD)/views/flow_slice_$(
 backend-slice: final-slice views-slice
 
 # Clock tree, global and detailed routing, fill and GDS
-$(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/3_4_place.odb flow/cts.tcl $(BACKEND_COMMON)
+$(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/3_4_place.odb flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/cts.tcl)
 
 $(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/4_1_cts.odb flow/global_route.tcl $(BACKEND_COMMON)
@@ -49,5 +55,45 @@ $(SLICE_BUILD)/views/flow_slice_%.lib: $(SLICE_BUILD)/6_final.gds flow/views.tcl
 	    openroad -exit -no_init -threads $(BACKEND_THREADS) flow/views.tcl 2>&1 \
 	    | tee $(SLICE_BUILD)/logs/views_$*.log | { grep -E '^(views|Error|\[ERROR)' || true; }
 
+# Early views from global routing, on which the top builds its tree and routes
+$(SLICE_EARLY_DIR)/flow_slice_%.lib: $(SLICE_BUILD)/5_1_grt.odb flow/views.tcl $(BACKEND_COMMON)
+	@mkdir -p $(SLICE_EARLY_DIR)
+	@echo "flow: flow_slice early views, $* corner"
+	set -o pipefail; LEVEL=flow_slice THREADS=$(BACKEND_THREADS) CORNERS=$* VIEW_STAGE=grt \
+	    openroad -exit -no_init -threads $(BACKEND_THREADS) flow/views.tcl 2>&1 \
+	    | tee $(SLICE_BUILD)/logs/views_grt_$*.log | { grep -E '^(views|Error|\[ERROR)' || true; }
+
 # The slow corner's session writes the LEF, netlist, SPEF and GDS copies
-$(SLICE_BUILD)/views/flow_slice.lef: $(SLICE_BUILD)/views/flow_slice_slow.lib ;
+$(SLICE_BUILD)/views/flow_slice.lef $(SLICE_BUILD)/views/flow_slice.gds: $(SLICE_BUILD)/views/flow_slice_slow.lib ;
+
+# The top's tree and routing on the slice's early views, its fill, GDS and reports on the final ones
+.PHONY: early-views-slice cts-top groute-top route-top final-top backend-top
+
+early-views-slice: $(SLICE_EARLY_VIEWS)
+
+cts-top: $(TOP_BUILD)/4_1_cts.odb
+groute-top: $(TOP_BUILD)/5_1_grt.odb
+route-top: $(TOP_BUILD)/5_2_route.odb
+final-top backend-top: $(TOP_BUILD)/6_final.gds
+
+$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_4_place.odb flow/cts_top.tcl flow/clock_tree.tcl $(TOP_BACKEND_COMMON) $(SLICE_EARLY_VIEWS)
+	$(call backend_stage,condor_ftu,flow/cts_top.tcl,$(SLICE_EARLY_DIR))
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_1_cts.odb flow/global_route.tcl $(TOP_BACKEND_COMMON)
+	$(call backend_stage,condor_ftu,flow/global_route.tcl,$(SLICE_EARLY_DIR))
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/detail_route.tcl $(TOP_BACKEND_COMMON)
+	$(call backend_stage,condor_ftu,flow/detail_route.tcl,$(SLICE_EARLY_DIR))
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/5_2_route.odb flow/finish.tcl $(SLICE_FINAL_VIEWS) $(SLICE_VIEW_DIR)/flow_slice.gds $(TOP_BACKEND_COMMON)
+	$(call backend_stage,condor_ftu,flow/finish.tcl)
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.gds ;
+
+# Supply bumps of the top for sign-off, from its power grid
+.PHONY: bumps
+bumps: signoff/condor_ftu.bumps.toml
+
+signoff/condor_ftu.bumps.toml: $(TOP_BUILD)/2_3_pdn.odb flow/bumps.tcl
+	LEVEL=condor_ftu THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS) flow/bumps.tcl 2>&1 \
+	    | tee $(TOP_BUILD)/logs/bumps.log | { grep -E '^(bumps|Error|\[ERROR)' || true; }

@@ -17,7 +17,7 @@ early-slice: build/flow/flow_slice/3_4_place.odb
 	signoff run $(SIGNOFF_SLICE) --early $<
 
 early-top: build/flow/condor_ftu/1_synth.v
-	signoff run $(SIGNOFF_TOP) --early $<
+	signoff run $(SIGNOFF_TOP) --early $< -D slice_views=build/flow/flow_slice
 
 # The sign-off runs of one level go one after the other, since each empties its folder
 ci-checks:

@@ -1,7 +1,11 @@
 # Condor-FTU top level
-include = "signoff/condor_ftu.limits.toml"
+include = ["signoff/condor_ftu.limits.toml", "signoff/condor_ftu.bumps.toml"]
 design = "design.json"
 patience = 8
+
+# The routed slice's hand-off views; the early check in CI names the placed abstract instead
+[vars]
+slice_views = "build/flow/flow_slice/views"
 
 [files]
 synth = "build/flow/condor_ftu/1_synth.v"
@@ -31,9 +35,9 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 # the slice partition, from its own run
 [[macro]]
 name = "flow_slice"
-lef = "build/flow/flow_slice/flow_slice.lef"
-gds = "build/flow/flow_slice/6_final.gds"
-lib = { slow = "build/flow/flow_slice/flow_slice_slow.lib", fast = "build/flow/flow_slice/flow_slice_fast.lib", typical = "build/flow/flow_slice/flow_slice_typical.lib" }
+lef = "$slice_views/flow_slice.lef"
+gds = "$slice_views/flow_slice.gds"
+lib = { slow = "$slice_views/flow_slice_slow.lib", fast = "$slice_views/flow_slice_fast.lib", typical = "$slice_views/flow_slice_typical.lib" }
 
 # Port entries beyond the locked ones: scan ports in func, stream and bus ports in shift,
 # and the drivers of the clocks, resets and test controls
