@@ -75,9 +75,11 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[4]}]
 
 # In the flow, scan_en and test_mode change only between test phases, which the 10 ns shift clock
 # paces, so their paths get ten core cycles; both sign-off modes hold them constant instead.
+# Their paths into the hclk chain get the same 10 ns, ahead of the crossing bound below.
 if {$sdc_mode eq "flow"} {
     set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
     set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
+    set_max_delay -ignore_clock_latency [expr {10 * $clk_period}] -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
 }
 
 # The raw resets are asynchronous and feed only reset synchronizers, the slices' among them

@@ -38,9 +38,8 @@ if {[llength $slice_pins] != 4} {
 }
 puts "flow: [llength $slice_pins] slice and [llength $store_pins] store clock pins taken off clk"
 
-# Take the core clock's gates off the clock net, then build the register trees of both clocks
-# The gates are hung on the register tree below, as in the slice. Gates on hclk keep their place.
-# Clusters are smaller than the slice's: with 16 sinks over 30 um, the gated trees' leaves had a slew of 150 ps.
+# Take the core clock's gates off the clock net
+# The gates are hung on the register trees below, as in the slice. Gates on hclk keep their place.
 set gates {}
 set gated_nets {}
 foreach inst [$block getInsts] {
@@ -52,42 +51,73 @@ foreach inst [$block getInsts] {
         $term disconnect
     }
 }
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
-    -balance_levels -repair_clock_nets -dont_use_dummy_load -clk_nets [join [concat clk hclk $gated_nets]]
-puts "flow: [llength $gates] core clock gates taken off clk, register and gated trees built"
 
 # Tree procedures
 source flow/clock_tree.tcl
 
-# Buffer both clock pins inside the core
-set core [$block getCoreArea]
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+# Split the core clock's registers into one group under each slice, each with a root buffer of its own
+# The strip is over ten times as long as it is high, and one tree across it fed its east end through
+# 170 um of repeaters, 200 ps after the west end. Each group's tree is fed from the trunk beside its
+# slice's pin instead, so that a slice and the top logic under it share the trunk.
+set slice_pins [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $slice_pins]
+set pins [lmap term $slice_pins {lrange [$term getAvgXY] 1 2}]
+set bounds {}
+foreach left [lrange $pins 0 end-1] right [lrange $pins 1 end] {
+    lappend bounds [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
+}
 
-# Find the register tree's root below the buffers that the tree builder put on the wire from the pin
-# The root is fed from the trunk below, so those buffers go.
-set net [$block findNet clk]
-while {1} {
-    set loads [input_terms $net]
-    set inst [[lindex $loads 0] getInst]
-    if {[llength $loads] != 1 || [string match clkbuf* [$inst getName]]} break
-    set output [[$inst findITerm Y] getNet]
-    foreach term [input_terms $output] {
+# Group of a point by its x
+proc group_of {x} {
+    set group 0
+    foreach bound $::bounds {
+        if {$x >= $bound} {
+            incr group
+        }
+    }
+    return $group
+}
+
+set members {}
+foreach term [input_terms [$block findNet clk]] {
+    dict lappend members [group_of [lindex [$term getAvgXY] 1]] $term
+}
+set group_roots {}
+set group_nets {}
+for {set group 0} {$group < 4} {incr group} {
+    set terms [dict get $members $group]
+    set xs [lmap term $terms {lindex [$term getAvgXY] 1}]
+    set ys [lmap term $terms {lindex [$term getAvgXY] 2}]
+    set root [clock_buffer clkbuf_group_$group [$db findMaster BUFx16f_ASAP7_75t_L] \
+        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set net [[$root findITerm Y] getNet]
+    foreach term $terms {
         $term disconnect
         $term connect $net
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    lappend group_roots $root
+    lappend group_nets [$net getName]
+    puts "flow: register group $group has [llength $terms] clock pins"
 }
-set register_roots [lmap term [input_terms $net] {$term getInst}]
-puts "flow: register tree root [join [lmap root $register_roots {$root getName}]]"
-insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net clk -buffer_name clkbuf_pin \
-    -location [list [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [um [expr {[$core yMin] + 1000}]]]
+
+# Build the groups' and the gated trees, and the hclk tree
+# Clusters are smaller than the slice's: with 16 sinks over 30 um, the gated trees' leaves had a slew
+# of 150 ps. Buffers every 35 um keep the long branches' slew down.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
+    -distance_between_buffers 35 -repair_clock_nets -dont_use_dummy_load \
+    -clk_nets [join [concat $group_nets hclk $gated_nets]]
+puts "flow: [llength $gates] core clock gates taken off clk, group, gated and hclk trees built"
+
+# Buffer both clock pins inside the core
+set core [$block getCoreArea]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_buffer [clock_buffer clkbuf_pin [$db findMaster BUFx16f_ASAP7_75t_L] \
+    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMin] + 1000}]]
+[$pin_buffer findITerm A] connect [$block findNet clk]
+set pin_net [[$pin_buffer findITerm Y] getNet]
 set pin_box [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]
 insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net hclk -buffer_name clkbuf_hclk_pin \
     -location [list [um [expr {[$core xMin] + 1000}]] [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
-set pin_buffer [[lindex [input_terms [$block findNet clk]] 0] getInst]
-set pin_net [[$pin_buffer findITerm Y] getNet]
 
 # Lay a chain of repeaters from a net's driver towards a point and return its last output net
 proc lay_chain {net from to prefix} {
@@ -104,128 +134,154 @@ proc lay_chain {net from to prefix} {
     return $previous
 }
 
-# Run the slice trunk west along the strip as a balanced tree with a tap at each slice's clk pin
+# Run the trunk west along the strip as a balanced tree with a tap at each slice's clk pin
 # The trunk runs in the free rows between the egress stores and the slices. It splits at the middle
 # of the four pins and again between each pair, so that every slice is reached through the same
 # number of repeaters and the same length of wire.
-set pins [lmap term $slice_pins {lrange [$term getAvgXY] 1 2}]
-set pin_xs [lsort -integer [lmap pin $pins {lindex $pin 0}]]
 set trunk_y [expr {[lindex $pins 0 1] - 4500}]
-set middle [list [expr {([lindex $pin_xs 0] + [lindex $pin_xs 3]) / 2}] $trunk_y]
-set start [$pin_buffer getLocation]
-set middle_net [lay_chain $pin_net $start $middle trunk]
-set west [list [expr {([lindex $pin_xs 0] + [lindex $pin_xs 1]) / 2}] $trunk_y]
-set east [list [expr {([lindex $pin_xs 2] + [lindex $pin_xs 3]) / 2}] $trunk_y]
+set middle [list [expr {([lindex $pins 0 0] + [lindex $pins 3 0]) / 2}] $trunk_y]
+set middle_net [lay_chain $pin_net [$pin_buffer getLocation] $middle trunk]
+set west [list [expr {([lindex $pins 0 0] + [lindex $pins 1 0]) / 2}] $trunk_y]
+set east [list [expr {([lindex $pins 2 0] + [lindex $pins 3 0]) / 2}] $trunk_y]
 set pair_nets [list [lay_chain $middle_net $middle $west trunk_west] [lay_chain $middle_net $middle $east trunk_east]]
-foreach term $slice_pins pin $pins {
-    set pair [expr {[lindex $pin 0] < [lindex $middle 0] ? 0 : 1}]
+set slice_nets {}
+foreach term $slice_pins pin $pins group {0 1 2 3} {
+    set pair [expr {$group < 2 ? 0 : 1}]
     set node [expr {$pair ? $east : $west}]
-    set name [[$term getInst] getName]
-    $term connect [lay_chain [lindex $pair_nets $pair] $node $pin trunk_$name]
+    set net [lay_chain [lindex $pair_nets $pair] $node $pin trunk_slice$group]
+    $term connect $net
+    lappend slice_nets $net
 }
 
-# Feed the register tree from the trunk's middle through a delay chain
-# The registers are to be clocked one slice insertion delay after the slice pins, and the chain beside
-# the tree's root makes up what the tree itself lacks. The common path up to the middle keeps
-# the derate off most of the trunk for paths between the top and the slices.
-set root_net [odb::dbNet_create $block clknet_register_root]
-$root_net setSigType CLOCK
-foreach root $register_roots {
-    set term [$root findITerm A]
-    $term disconnect
-    $term connect $root_net
-}
-set root_location [[lindex $register_roots 0] getLocation]
+# Feed each group's root from its slice's tap through a delay chain
+# A group's registers are to be clocked one slice insertion delay after the slice's pin, and the
+# chain makes up what the group's own tree lacks.
 set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
-set delay_chain {}
+set feed_nets {}
+set delay_chains {}
+for {set group 0} {$group < 4} {incr group} {
+    set feed [odb::dbNet_create $block clknet_group_feed_$group]
+    $feed setSigType CLOCK
+    [[lindex $group_roots $group] findITerm A] connect $feed
+    lappend feed_nets $feed
+    lappend delay_chains {}
+}
 
-# Rebuild the delay chain with a given length between the trunk's middle and the register tree
-proc set_delay_chain {length} {
-    global block delay_chain delay_master middle middle_net root_net root_location
-    foreach buffer $delay_chain {
+# Rebuild one group's delay chain with a given length, spread from its tap towards its root
+proc set_delay_chain {group length} {
+    global block delay_chains delay_master slice_nets feed_nets group_roots
+    foreach buffer [lindex $delay_chains $group] {
         set output [[$buffer findITerm Y] getNet]
         odb::dbInst_destroy $buffer
-        if {$output ne $root_net} {
+        if {$output ne [lindex $feed_nets $group]} {
             odb::dbNet_destroy $output
         }
     }
-    set delay_chain {}
-    set previous $middle_net
+    set chain {}
+    set previous [lindex $slice_nets $group]
     for {set k 0} {$k < $length} {incr k} {
-        set buffer [odb::dbInst_create $block $delay_master clkbuf_register_delay_$k]
+        set buffer [odb::dbInst_create $block $delay_master clkbuf_group_${group}_delay_$k]
         [$buffer findITerm A] connect $previous
         if {$k == $length - 1} {
-            set previous $root_net
+            set previous [lindex $feed_nets $group]
         } else {
-            set previous [odb::dbNet_create $block clknet_register_delay_$k]
+            set previous [odb::dbNet_create $block clknet_group_${group}_delay_$k]
             $previous setSigType CLOCK
         }
         [$buffer findITerm Y] connect $previous
         $buffer setPlacementStatus PLACED
-        lappend delay_chain $buffer
+        lappend chain $buffer
     }
-    spread_chain $delay_chain $middle $root_location
+    set tap [net_driver [lindex $slice_nets $group]]
+    spread_chain $chain [$tap getLocation] [[lindex $group_roots $group] getLocation]
+    lset delay_chains $group $chain
 }
 
-# Offset of the registers' mean arrival from the slice pins plus their insertion, at the slow corner
-proc balance_error {} {
+# Each group's mean register arrival, off its slice's registers, at the slow corner
+proc group_errors {} {
     global slice_pins slice_insertion
     estimate_parasitics -placement
     lassign [::clock_arrival::measure clk] name registers means
-    set mean [sta::time_sta_ui [dict get $means slow]]
-    set pins [lmap term $slice_pins {slow_arrival [input_pin $term]}]
-    set slices [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
-    puts [format "flow: registers at %.1f ps, slice pins at %s ps" $mean [join [lmap pin $pins {format %.1f $pin}] " "]]
-    return [expr {$mean - $slices - $slice_insertion}]
+    set sums {0 0 0 0}
+    set counts {0 0 0 0}
+    dict for {pin corners} $registers {
+        set group [group_of [lindex [[[sta::sta_to_db_pin $pin] getInst] getLocation] 0]]
+        lset sums $group [expr {[lindex $sums $group] + [sta::time_sta_ui [dict get $corners slow]]}]
+        lset counts $group [expr {[lindex $counts $group] + 1}]
+    }
+    set errors {}
+    foreach term $slice_pins sum $sums count $counts {
+        set pin [slow_arrival [input_pin $term]]
+        lappend errors [expr {$sum / $count - $pin - $slice_insertion}]
+    }
+    puts "flow: groups off their slices by [join [lmap error $errors {format %+.1f $error}] { }] ps"
+    return $errors
 }
 
-# Size the delay chain until the registers fall within 8 ps of the slices' registers, legalizing each try
-# A stage's delay is first taken as 24 ps, then as measured between the last two lengths. The best
-# length tried is kept.
-proc balance_registers {} {
-    global length
-    set stage 24.0
-    set tried {}
+# Size the delay chains until each group falls within 8 ps of its slice's registers, legalizing each try
+# A stage's delay is first taken as 24 ps, then as measured between a group's last two lengths. Each
+# group keeps the best length tried.
+proc balance_groups {} {
+    global lengths
+    set stages {24.0 24.0 24.0 24.0}
+    set tried {{} {} {} {}}
+    set last {}
     for {set round 0} {$round < 6} {incr round} {
         detailed_placement
-        set error [balance_error]
-        puts [format "flow: delay chain of %d, registers %+.1f ps off the slices" $length $error]
-        if {[info exists last_length] && $last_length != $length} {
-            set stage [expr {max(5.0, ($error - $last_error) / ($length - $last_length))}]
+        set errors [group_errors]
+        set changed 0
+        for {set group 0} {$group < 4} {incr group} {
+            set length [lindex $lengths $group]
+            set error [lindex $errors $group]
+            if {[llength $last] && [lindex $last $group 0] != $length} {
+                lassign [lindex $last $group] last_length last_error
+                lset stages $group [expr {max(5.0, ($error - $last_error) / ($length - $last_length))}]
+            }
+            set group_tried [lindex $tried $group]
+            dict set group_tried $length $error
+            lset tried $group $group_tried
+            set next [expr {max(1, $length - round($error / [lindex $stages $group]))}]
+            if {abs($error) < 8 || [dict exists $group_tried $next]} continue
+            lset lengths $group $next
+            set_delay_chain $group $next
+            set changed 1
         }
-        dict set tried $length $error
-        set last_length $length
-        set last_error $error
-        if {abs($error) < 8} return
-        set next [expr {max(1, $length - round($error / $stage))}]
-        if {[dict exists $tried $next]} break
-        set length $next
-        set_delay_chain $length
+        set last [lmap length $lengths error $errors {list $length $error}]
+        if {!$changed} break
     }
-    set best $length
-    dict for {tried_length tried_error} $tried {
-        if {abs($tried_error) < abs([dict get $tried $best])} {
-            set best $tried_length
+    for {set group 0} {$group < 4} {incr group} {
+        set group_tried [lindex $tried $group]
+        set best [lindex $lengths $group]
+        if {![dict exists $group_tried $best]} continue
+        dict for {length error} $group_tried {
+            if {abs($error) < abs([dict get $group_tried $best])} {
+                set best $length
+            }
+        }
+        if {$best != [lindex $lengths $group]} {
+            lset lengths $group $best
+            set_delay_chain $group $best
         }
     }
-    if {$best != $length} {
-        set length $best
-        set_delay_chain $length
-        detailed_placement
-        puts [format "flow: delay chain of %d kept, registers %+.1f ps off the slices" $length [balance_error]]
-    }
+    detailed_placement
+    puts "flow: delay chains of [join $lengths { }]"
+    group_errors
 }
 
-# Balance the registers against the slices before and after the stores and gates are hung
+# Balance the groups against the slices before and after the stores and gates are hung
 set slice_insertion [slice_insertion slow]
 puts [format "flow: slice insertion from its slow view %.1f ps" $slice_insertion]
-set length 1
-set_delay_chain $length
+set lengths {}
+for {set group 0} {$group < 4} {incr group} {
+    set tap [net_driver [lindex $slice_nets $group]]
+    lappend lengths [chain_length [$tap getLocation] [[lindex $group_roots $group] getLocation]]
+    set_delay_chain $group [lindex $lengths end]
+}
 
 # Buffer the long wires left on both clocks, then balance
 repair_clock_nets -max_wire_length 40
 set_propagated_clock [all_clocks]
-balance_registers
+balance_groups
 
 # Give each store a clock buffer beside its clock pins, on the logic side, and hang the stores on the register tree
 set macro_buffer [$db findMaster BUFx8_ASAP7_75t_L]
@@ -253,9 +309,9 @@ lassign [::clock_arrival::measure clk] name registers means
 set target [sta::time_sta_ui [dict get $means slow]]
 set chosen [hang_branches $branches $target 0]
 drive_gates $chosen $target 6 1
-puts "flow: [dict size $stores] stores and [llength $gates] clock gates hung on the register tree"
+puts "flow: [dict size $stores] stores and [llength $gates] clock gates hung on the register trees"
 global_connect
-balance_registers
+balance_groups
 estimate_parasitics -placement
 
 # Read the constraints again against the built tree
