@@ -10,8 +10,10 @@ all: place-slice place-top
 
 include mk/verify.mk
 include mk/flow.mk
-include mk/signoff.mk
 include mk/backend.mk
+include mk/checks_sim.mk
+include mk/checks_layout.mk
+include mk/signoff.mk
 
 # Run what CI runs
 ci:

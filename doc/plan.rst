@@ -908,9 +908,9 @@ Arrangement
 The die is a rectangle. The four slices stand in a row under the north edge,
 port 0 at the west, each right under its MAC pins. Plain routing channels of
 12 um, with no cells, separate them. Between the top's north core edge and the
-slices lies a pin band of eight rows (2.16 um) that holds the top's buffer for
+slices lies a pin band of four rows (1.08 um) that holds the top's buffer for
 each MAC port, because every top port needs a buffer of its own and the slices
-are macros to the top. Under the row of slices lies the top's strip, with each
+are macros to the top. The placer keeps other cells out of it. Under the row of slices lies the top's strip, with each
 port's egress SRAMs under its own slice, the merge at the middle above the
 ``emu_`` pins, the AHB block and the test pins at the west end, and the PLL
 keep-out at the south-east corner.
@@ -934,9 +934,10 @@ Utilization
 Each level's utilization is its standard-cell and macro area over the core area
 that it can place in, from the synthesized netlist. Each level's outline is its
 core plus a margin ``m`` = 2.16 um on every side for its pins. For a slice the
-placement area is its core. For the top it is every row of its core outside the
-slices and the channels, that is the strip and the pin band, less the part of
-the keep-out inside the core. The sign-off tool's own figure at the top counts
+placement area is its core. For the top it is the strip under the slices, less
+the part of the keep-out inside the core. The pin band holds only the MAC port
+buffers and is left out; counted in, it would lower the top's figure by 1.6
+points. The sign-off tool's own figure at the top counts
 the slices as macros over the whole core, so the project reports both and says
 which is which.
 
@@ -944,7 +945,7 @@ Derived sizes
 -------------
 
 With ``A_s`` the slice's cell and macro area, ``A_t`` the top's own, ``C`` =
-12 um the channel, ``b`` = 2.16 um the pin band and ``K`` = 42.84 x 32.84 =
+12 um the channel, ``b`` = 1.08 um the pin band and ``K`` = 42.84 x 32.84 =
 1,407 um2 the keep-out inside the top's core:
 
 .. code-block:: text
@@ -954,7 +955,7 @@ With ``A_s`` the slice's cell and macro area, ``A_t`` the top's own, ``C`` =
    slice core width   W   = A_s / 0.54 / H, rounded to 0.432 um
    slice outline      W_o = W + 2 m,  H_o = H + 2 m
    die width          D_w = 2 m + 4 W_o + 3 C
-   top placement area (D_w - 2 m) (b + h) - K = A_t / 0.52, which gives the
+   top placement area (D_w - 2 m) h - K = A_t / 0.52, which gives the
                             strip height h, rounded up to whole rows (0.27 um)
    die height         D_h = 2 m + b + H_o + h
 
@@ -1187,6 +1188,38 @@ The outline figures of the floorplan section come from this synthesis at 8 class
      - 16
      - 8
 
+
+RTL freeze
+==========
+
+The RTL is frozen at the content of commit 2c31d98 (``rtl/``, with
+``NUM_CLASSES`` = 8). Both benches reach the coverage bar of 90% of lines and
+branches, every review finding has its run, and the first routed runs called
+for no RTL change. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit.
+
+The outlines that the starting utilizations give from the first synthesis are
+frozen with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Width x height
+     - Area
+   * - Slice core, 53.9% utilization (54% target)
+     - 96.768 x 228.96 um
+     - 22,156 um2
+   * - Slice outline (core and 2.16 um margins)
+     - 101.088 x 233.28 um
+     - 23,582 um2
+   * - Top placement area, 51.9% utilization (52% target)
+     - 423.792 x 37.26 um strip, less the keep-out
+     - 14,384 um2
+   * - Die
+     - 428.112 x 275.94 um
+     - 118,133 um2
 
 Sign-off and the late change
 ============================

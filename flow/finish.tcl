@@ -1,7 +1,13 @@
 # Fill, final checks and hand-off files
 source flow/common.tcl
 source flow/backend.tcl
+source flow/tidy.tcl
 load_built_checkpoint 5_2_route.odb
+
+# Tidy the netlist before it is written
+# Both steps find nothing in a layout stitched by the current flow/scan_stitch.tcl.
+remove_dangling_drivers
+rename_scan_enable_nets
 
 # Fill every row with fillers of each flavour, which the placer matches to the neighbouring implant
 # Plain fillers only, since decap cells placed after routing can break spacing to the wires. The taps stay.

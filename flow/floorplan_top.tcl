@@ -72,37 +72,40 @@ foreach slice $slices {
     incr index
 }
 
-# Lay each port's four stores under the west half of its own slice, in two turned rows
-# The upper row's pins face the slice's forwarded-stream pins and the lower row's face south, so the
-# strip keeps its full height of routing beside them. Port 3 has too little room west of the keep-out
-# for the turned block and stands its stores upright in two back-to-back pairs instead.
+# Stand each port's four stores upright under the west half of its own slice, in two back-to-back pairs
+# Their pins lie on M4 at the west or east edge, where the router reaches them only along M4 tracks:
+# turned stores, whose pins then lie along M4, had pins with no access point at any orientation.
+# Each store stands with its pins on the M4 tracks.
+proc track_shift {value pattern} {
+    lassign $pattern origin count pitch
+    set offset [expr {($value - $origin) % $pitch}]
+    return [expr {$offset <= $pitch / 2 ? -$offset : $pitch - $offset}]
+}
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0]
 set block_gap 2.16
+set pair_gap 10.8
 for {set port 0} {$port < 4} {incr port} {
     set lanes [lmap inst $stores {expr {[string match "u_egress$port.*" [$inst getName]] ? $inst : [continue]}}]
     if {[llength $lanes] != 4} {
         error "floorplan: port $port has [llength $lanes] stores"
     }
     set left [expr {[dict get $slice_left $port] + $slice_margin}]
-    if {$port < 3} {
-        set lower [expr {$y0 + ($strip_height - 2 * $store_width) / 2}]
-        foreach inst $lanes column {0 1 0 1} row {0 0 1 1} {
-            set x [expr {$left + $column * $store_height}]
-            set y [expr {$lower + $row * $store_width}]
-            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$row ? "R270" : "R90"}] -exact
-        }
-    } else {
-        set y [expr {$y0 + ($strip_height - $store_height) / 2}]
-        set pair_gap 10.8
-        set first [expr {$left + $block_gap}]
-        set second [expr {$first + 2 * $store_width + $pair_gap}]
-        foreach inst $lanes x [list $first [expr {$first + $store_width}] $second [expr {$second + $store_width}]] orient {R0 MY R0 MY} {
-            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-        }
-        if {$second + 2 * $store_width > [lindex $keepout 0] - 2} {
-            error "floorplan: port 3 stores reach the PLL keep-out"
-        }
+    set y [expr {$y0 + ($strip_height - $store_height) / 2}]
+    set first [expr {$left + $block_gap}]
+    set second [expr {$first + 2 * $store_width + $pair_gap}]
+    foreach inst $lanes x [list $first [expr {$first + $store_width}] $second [expr {$second + $store_width}]] orient {R0 MY R0 MY} {
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        set box [[$inst findITerm {rdata_out[0]}] getBBox]
+        set dy [track_shift [expr {([$box yMin] + [$box yMax]) / 2}] $m4_tracks]
+        lassign [$inst getLocation] x_dbu y_dbu
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x_dbu [expr {$y_dbu + $dy}]
+    }
+    if {$port == 3 && $second + 2 * $store_width > [lindex $keepout 0] - 2} {
+        error "floorplan: port 3 stores reach the PLL keep-out"
     }
 }
+
 foreach inst [concat $slices $stores] {
     $inst setPlacementStatus FIRM
 }

@@ -1,5 +1,6 @@
 # Scan chain stitch
 source flow/common.tcl
+source flow/tidy.tcl
 load_checkpoint 3_1_gplace.odb
 read_constraints
 
@@ -160,8 +161,8 @@ proc build_tree {port pins master fanout} {
             for {set first 0} {$first < [llength $column]} {incr first $fanout} {
                 set group [lrange $column $first [expr {$first + $fanout - 1}]]
                 set name "${port}_tree_${level}_$index"
+                set net [odb::dbNet_create $block "${port}_net_${level}_$index"]
                 incr index
-                set net [odb::dbNet_create $block $name]
                 set buffer [odb::dbInst_create $block $master $name]
                 set x 0.0
                 set y 0.0
@@ -192,17 +193,8 @@ foreach term [$scan_en getITerms] {
 }
 build_tree scan_en [lsort -unique $enables] [[ord::get_db] findMaster BUFx4_ASAP7_75t_[dict get $lef_tag [lindex $vt_list 0]]] 24
 
-# Remove tie cells left without loads
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
-    set net [[lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
-            odb::dbNet_destroy $net
-        }
-    }
-}
+# Remove the scan outputs' old tie-offs and tie cells left without loads
+remove_dangling_drivers
 
 # Trace each chain from its scan input to its end
 proc trace_chain {chain} {

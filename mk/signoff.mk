@@ -3,7 +3,7 @@
 SIGNOFF_SLICE := signoff/flow_slice.toml
 SIGNOFF_TOP := signoff/condor_ftu.toml
 
-.PHONY: function-slice function-top early-slice early-top ci-checks signoff
+.PHONY: function-slice function-top early-slice early-top ci-checks signoff signoff-slice signoff-top own-checks
 
 # Check the lock, the design description and the benches
 function-slice:
@@ -41,3 +41,20 @@ check-floorplan-slice: build/flow/flow_slice/3_4_place.odb
 
 check-floorplan-top: build/flow/condor_ftu/3_4_place.odb
 	LEVEL=condor_ftu THREADS=$(THREADS) openroad -exit -no_init flow/check_floorplan.tcl
+
+# Sign-off of both levels from committed files: each layout to GDS, the command on each level,
+# then the project's own checks on what the command wrote
+signoff:
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) -k own-checks
+
+# The slice's whole run, which the top's levels check reads
+signoff-slice: build/flow/flow_slice/6_final.gds $(SLICE_FINAL_VIEWS)
+	signoff run $(SIGNOFF_SLICE)
+
+signoff-top: build/flow/condor_ftu/6_final.gds
+	signoff run $(SIGNOFF_TOP)
+
+# The project's own checks across both levels
+own-checks: flat-timing clock-tree utilization slvt-share scan-flush-slice scan-flush-top xcheck-slice xcheck-top
