@@ -23,16 +23,19 @@ define backend_stage
 	echo "flow: $(1) $(notdir $(basename $(2))) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: cts-slice groute-slice route-slice final-slice views-slice backend-slice
+.PHONY: cts-slice groute-slice route-slice eco-slice final-slice views-slice backend-slice
 
 cts-slice: $(SLICE_BUILD)/4_1_cts.odb
 groute-slice: $(SLICE_BUILD)/5_1_grt.odb
 route-slice: $(SLICE_BUILD)/5_2_route.odb
+eco-slice: $(SLICE_BUILD)/5_3_eco.odb
 final-slice: $(SLICE_BUILD)/6_final.gds
 views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE_BUILD)/views/flow_slice_$(corner).lib)
 backend-slice: final-slice views-slice
 
 # Clock tree, global and detailed routing, fill and GDS
+# The timing repair on the routed layout (eco-slice, eco-top) is not yet in the chain: its detailed
+# route re-routed the whole block.
 $(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/3_4_place.odb flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/cts.tcl)
 
@@ -42,7 +45,10 @@ $(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/4_1_cts.odb flow/global_route.tcl $(B
 $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/detail_route.tcl)
 
-$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/5_2_route.odb flow/finish.tcl $(BACKEND_COMMON)
+$(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_2_route.odb flow/eco_timing.tcl $(BACKEND_COMMON)
+	$(call backend_stage,flow_slice,flow/eco_timing.tcl)
+
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/5_2_route.odb flow/finish.tcl flow/tidy.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/finish.tcl)
 
 $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_BUILD)/6_final.v: $(SLICE_BUILD)/6_final.gds ;
@@ -85,7 +91,10 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_1_cts.odb flow/global_route.tcl $(TOP_B
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/detail_route.tcl $(TOP_BACKEND_COMMON)
 	$(call backend_stage,condor_ftu,flow/detail_route.tcl,$(SLICE_EARLY_DIR))
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/5_2_route.odb flow/finish.tcl $(SLICE_FINAL_VIEWS) $(SLICE_VIEW_DIR)/flow_slice.gds $(TOP_BACKEND_COMMON)
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/eco_timing.tcl $(TOP_BACKEND_COMMON) $(SLICE_EARLY_VIEWS)
+	$(call backend_stage,condor_ftu,flow/eco_timing.tcl,$(SLICE_EARLY_DIR))
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/5_2_route.odb flow/finish.tcl flow/tidy.tcl $(SLICE_FINAL_VIEWS) $(SLICE_VIEW_DIR)/flow_slice.gds $(TOP_BACKEND_COMMON)
 	$(call backend_stage,condor_ftu,flow/finish.tcl)
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.gds ;

@@ -1,0 +1,64 @@
+Slice routing
+=============
+
+Runs ``slice-grt-2`` and ``slice-route-1``: ``flow/cts.tcl``,
+``flow/global_route.tcl`` and ``flow/detail_route.tcl`` of commit 0d7777f on
+``slice-place-3`` (scan stitched by the ``flow/scan_stitch.tcl`` of commit
+b776b6a), 8 threads for detailed routing, timed at SS and FF together.
+``flow/cts.tcl`` was later split into ``flow/cts.tcl`` and
+``flow/clock_tree.tcl`` with the same steps.
+
+Global route
+------------
+
+The global router keeps half of M2 and 0.4 of M3 for pin access (0.2 on M4
+and M5, 0.1 on M6). With a flat 0.25, an earlier detailed route still had 2,700
+markers after three passes of over 20 minutes each, most of them end-of-line
+keep-outs on M2.
+
+.. code-block:: text
+
+   4_1_cts: slow setup 6.3 tns 0.0 hold 18.9 hold_tns 0.0; fast setup 257.7 tns 0.0 hold 8.2 hold_tns 0.0; cells 46392
+   5_1_routed: slow setup -147.0 tns -44991.7 hold 14.9 hold_tns 0.0; fast setup 241.7 tns 0.0 hold -10.6 hold_tns -309.1
+   5_1_grt: slow setup 5.1 tns 0.0 hold 20.8 hold_tns 0.0; fast setup 248.1 tns 0.0 hold 10.0 hold_tns 0.0; cells 46875, utilization 59.6%; 2040 s
+   slow: registers 6574, insertion 281.5 to 340.3 ps, mean 312.7 ps, skew 58.8 ps
+   slow: worst clock slew 53.9 ps at u_flow_classifier.class_match[4]_reg/CLK
+
+The global route ends with no overflow. Feeding the clock gates' buffers
+through repeaters 35 um apart brought the worst clock slew at SS from 79 ps
+(``slice-grt-1``) to 54 ps.
+
+Detailed route
+--------------
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 11997.     (pass 0, 17 min 49 s)
+   [INFO DRT-0199]   Number of violations = 1722.      (pass 1)
+   [INFO DRT-0199]   Number of violations = 1413.      (pass 2)
+   [INFO DRT-0199]   Number of violations = 60.        (pass 3)
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 3.         (to pass 64)
+   [INFO DRT-0267] cpu time = 08:32:21, elapsed time = 01:12:21, memory = 15724.48 (MB), peak = 18343.63 (MB)
+   5_2_route: 3 routing markers left
+   5_2_route: clock slow insertion 265-326 mean 297 skew 61 slew 52 ps; fast insertion 167-200 mean 181 skew 33 slew 46 ps
+   5_2_route: slow setup -26.5 tns -107.6 hold 17.0 hold_tns 0.0; fast setup 241.4 tns 0.0 hold -5.1 hold_tns -23.6
+
+Of the first pass's markers, 4,110 were end-of-line keep-outs and 848 shorts on
+M2. The route used 392,002 um of wire and 473,412 vias. Setup lost 31.6 ps and
+hold at FF 15.1 ps between the global route's estimate and extraction.
+
+The three markers left are M4 spacing at the corner pin ``read_data[0]`` of a
+stacked SRAM, whose wire passes within the spacing rule of the SRAM that
+stands directly below it:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: net:u_flow_table.g_sram\[2\].u_sram.read_data\[0\] inst:u_stats_unit.u_sram.u_macro
+     bbox = (82.1650, 48.9600) - (82.2320, 49.0080) on Layer M4
+
+The SRAM pins lie on M4 with the first 48 nm from the macro's corner, and the
+slice's floorplan stacks the SRAMs of each column without a gap. A gap of one
+M4 pitch or more between stacked SRAMs is the fix at the next floorplan; the
+routed slice keeps the three markers.
