@@ -96,3 +96,27 @@ channels of 6.48 um, egress stores under their slices, 4,529 scan flops with
 their scan inputs, and signals routed to M7.
 
 Not run yet: clock tree, routing, hold repair at the fast corner, IR drop.
+
+Turned stores and pin access
+----------------------------
+
+Run ``top-floorplan-2``: the first global route of the placed top stopped in
+pin access, before any routing:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_egress0.g_lane\[0\].u_store.u_macro/rdata_out[0] (fakeregfile_128x64).
+   [ERROR DRT-0073] No access point for u_egress0.g_lane\[2\].u_store.u_macro/rdata_out[0] (fakeregfile_128x64).
+
+The store's pins are 24 nm squares on M4 along one edge, the first 48 nm from
+the corner. Turned, they lie along the M4 tracks, and the router found no
+access point for the corner pin with a 2.16 um gap between the columns, with
+the pins moved onto the M4 and M5 tracks, with vias allowed inside M4 pins, or
+with the store alone in an empty part of the strip at R90, R270, MXR90 or
+MYR90. Upright stores whose pins lie on the M4 tracks have access to every pin.
+Every port's stores therefore stand upright in two back-to-back pairs, as port
+3's did, each moved by up to 24 nm so that its pins lie on the M4 tracks.
+Over an upright store M6 is the only east-west layer, so the strip check and
+the top's global route keep only 5% of M6 for the detailed router instead of a
+quarter. With a quarter kept, the strip check's global route had not ended
+after 30 minutes.

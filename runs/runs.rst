@@ -119,3 +119,69 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - -
      - 13,160
      - flow_slice_cts_groute.rst
+   * - slice-grt-2
+     - slice
+     - 2c31d98, 0d7777f
+     - global route after clock tree
+     - 5.1 (SS)
+     - 0
+     - 20.8 (SS), 10.0 (FF)
+     - 0
+     - -
+     - 13,197
+     - flow_slice_route.rst
+   * - slice-route-1
+     - slice
+     - 2c31d98, 0d7777f
+     - detailed route
+     - -26.5 (SS)
+     - -107.6
+     - 17.0 (SS), -5.1 (FF)
+     - -
+     - 3
+     - 13,197
+     - flow_slice_route.rst
+   * - slice-eco-0
+     - slice
+     - 2c31d98, cd91a60
+     - timing repair on the routed layout, stopped in its detailed route
+     - -
+     - -
+     - -
+     - -
+     - 1,011 at half of the first pass
+     - -
+     - flow_slice_route.rst
+   * - top-cts-a to top-cts-d
+     - top
+     - 2c31d98, 0d73bd6 to 1af0e51
+     - clock tree and repair on top-place-1
+     - -93.7 (SS, test controls; -35.0 functional)
+     - -10,449.3
+     - 29.9 (SS), 9.7 (FF)
+     - -
+     - -
+     - -
+     - condor_ftu_cts.rst
+   * - top-floorplan-2
+     - top
+     - 2c31d98, flow in work
+     - pin access of the turned stores, failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - condor_ftu_place.rst
+   * - slice-signoff-1
+     - slice
+     - 2c31d98, cd91a60
+     - GDS and whole sign-off run (FAIL: gatesim, rtl, routing, slack, electrical)
+     - -26.5 (SS)
+     - -107.6
+     - -5.1 (FF)
+     - -
+     - 3
+     - 13,122
+     - flow_slice_signoff.rst

@@ -1,0 +1,47 @@
+Slice sign-off
+==============
+
+Run ``slice-signoff-1``: ``signoff run signoff/flow_slice.toml --record`` (signoff
+1.6d), whole, on ``slice-final-1``: ``slice-route-1`` finished by
+``flow/finish.tcl`` of commit cd91a60, which first removed 8 dangling tie-off
+cells and renamed the 300 scan-enable nets (``flow/tidy.tcl``), then filled the
+rows and wrote the GDS, the netlist and the parasitics. The hand-off views were
+written from it one corner a session.
+
+.. code-block:: text
+
+   SIGNOFF FAIL flow_slice (not signed off): 23 passed; failed: gatesim, rtl, routing, slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants, size, structure, equiv, crossings
+     - pass
+   * - placement, macros, grid, power, ir, drc, lvs
+     - pass; IR drop 0.34% (2.37 mV) fed at the M6 pins, 43.9 mW
+   * - parasitics, corners, clocks, sdc, constrained, exceptions, goals
+     - pass; clock slew 39.9 ps at TT, skew 61 ps, port skew 24 ps, 333.3 lookups per us
+   * - slack
+     - setup -26.5 ps at SS (15 endpoints, -107.6 ps in all), hold -5.1 ps at FF in both modes (15 endpoints)
+   * - electrical
+     - 301 pins over the 320 ps slew limit at SS, 4 at TT, worst 512 ps
+   * - routing
+     - 3 M4 spacing markers at stacked SRAMs' corner pins
+   * - rtl
+     - 682 registers and 152 SRAM inputs unmatched, from 80 RTL registers without a partner of the same name
+   * - gatesim
+     - the ``frames`` run fails on the final netlist from every start, passes on the synthesized one
+
+The drc check ran the kit's deck on 53 of the die's 264 windows and set aside
+17,613 markers in 13 rules that stock blocks also break. The LVS check traces
+the GDS's metal and vias to the cells' pins, since the kit has no LVS deck.
+Each miss stands in ``signoff/pending`` with its cause.
+
+The rtl check matches registers by name. Synthesis merged or renamed 80
+registers of the flow table's stage-6 entries (``_66771_`` and others in the
+netlist), and every register whose next state reads one of them counts as
+different. The final netlist is proved equal to the synthesized one, register
+by register, and the synthesized one passes every bench run.
