@@ -5,8 +5,9 @@ Runs ``top-cts-a`` to ``top-cts-d``: ``flow/cts_top.tcl`` with 4 threads on
 ``top-place-1``, timed at SS and FF together, with the slice's early views
 (written from ``slice-grt-2`` at global route, slice insertion delay 302.0 ps at
 SS from the view's clock tree paths). ``top-cts-d`` is the script of commit
-1af0e51 and the checkpoint that the top's routing continues from; it ran with
-the flow SDC of commit 0d73bd6 (see the last section).
+1af0e51. ``top-cts-1`` is the same script on ``top-place-2``, the placement with
+upright stores (condor_ftu_place.rst), and the checkpoint that the top's routing
+continues from.
 
 The slices are clocked first: a trunk of BUFx12f repeaters 35 um apart runs from
 the ``clk`` pin west along the strip, splits at the middle of the four slice
@@ -93,3 +94,22 @@ the crossing bound of one core period held them. The flow SDC now gives them
 modes hold both constant. The worst functional path is -35.0 ps, from
 ``u_slice1/vrd_frame[5]`` into ``u_egress1.head_valid_reg``, which the global
 route's repair takes up.
+
+Run top-cts-1
+-------------
+
+.. code-block:: text
+
+   flow: register group 0 has 787 clock pins
+   flow: register group 1 has 948 clock pins
+   flow: register group 2 has 781 clock pins
+   flow: register group 3 has 192 clock pins
+   flow: delay chains of 6 5 6 8
+   flow: groups off their slices by -8.2 -15.5 -0.6 +9.8 ps
+   4_1_cts: clock slow insertion 573-643 mean 605 skew 70 slew 69 ps; fast insertion 350-390 mean 370 skew 41 slew 40 ps
+   4_1_cts: slow setup -17.4 tns -17.4 hold 28.8 hold_tns 0.0; fast setup 241.2 tns 0.0 hold 8.5 hold_tns 0.0; cells 32070
+   slow: worst clock slew 68.5 ps at u_egress1.g_lane[0].u_store.u_macro/rclk, at clock pins 98.4 ps at u_egress3.h0_keep[16]_reg/CLK
+
+The slices' registers land 8 ps after the top's mean at SS and 15 ps after it
+at FF. The clock pins of port 3's gated egress registers reach 98 ps of slew at
+SS, over the 60 ps that sign-off allows at TT.

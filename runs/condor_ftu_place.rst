@@ -120,3 +120,23 @@ Over an upright store M6 is the only east-west layer, so the strip check and
 the top's global route keep only 5% of M6 for the detailed router instead of a
 quarter. With a quarter kept, the strip check's global route had not ended
 after 30 minutes.
+
+Run top-place-2
+---------------
+
+``make place-top`` with 6 threads, flow of commit cd91a60, RTL of commit
+2c31d98: the stores upright, the scan-output tie-offs removed at stitching.
+
+.. code-block:: text
+
+   flow: strip 423.792 x 37.26 um, utilization 52.4% of the strip less the keep-out
+   scan: 4529 flops swapped to SDFH, 8 synchronizer flops kept plain
+   scan: chain 4 traced through 91 flops to {scan_out[4]}
+   3_3_resize: worst setup slack 0.7 ps, hold 13.9 ps, tns 0.0 ps
+   3_4_place: worst setup slack -2.1 ps, hold 15.7 ps, tns -3.7 ps
+
+The strip check (``make strip-top``) was not completed for this floorplan: with
+a quarter of M6 kept, and again with 5%, its global route after a quick
+placement had not ended after 30 minutes and was stopped. The placed top was
+built past it (``make -o build/flow/condor_ftu/reports/strip_route.rpt``), and
+its own global route stands as the strip's proof (run top-grt-1).
