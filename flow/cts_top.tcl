@@ -168,10 +168,22 @@ for {set group 0} {$group < 4} {incr group} {
 }
 
 # Rebuild one group's delay chain with a given length, spread from its tap towards its root
+# Branches hung on the chain's inner nets keep their place counted from the chain's end, so that a
+# rebuilt chain leaves none of them undriven.
 proc set_delay_chain {group length} {
     global block delay_chains delay_master slice_nets feed_nets group_roots
-    foreach buffer [lindex $delay_chains $group] {
+    set old_chain [lindex $delay_chains $group]
+    set hung {}
+    foreach buffer $old_chain {
         set output [[$buffer findITerm Y] getNet]
+        if {$output ne [lindex $feed_nets $group]} {
+            set from_end [expr {[llength $old_chain] - 1 - [lsearch -exact $old_chain $buffer]}]
+            foreach term [input_terms $output] {
+                if {[$term getInst] ni $old_chain} {
+                    lappend hung [list $term $from_end]
+                }
+            }
+        }
         odb::dbInst_destroy $buffer
         if {$output ne [lindex $feed_nets $group]} {
             odb::dbNet_destroy $output
@@ -195,6 +207,11 @@ proc set_delay_chain {group length} {
     set tap [net_driver [lindex $slice_nets $group]]
     spread_chain $chain [$tap getLocation] [[lindex $group_roots $group] getLocation]
     lset delay_chains $group $chain
+    foreach entry $hung {
+        lassign $entry term from_end
+        set index [expr {max(0, $length - 1 - $from_end)}]
+        $term connect [[[lindex $chain $index] findITerm Y] getNet]
+    }
 }
 
 # Each group's mean register arrival, off its slice's registers, at the slow corner
@@ -313,6 +330,16 @@ puts "flow: [dict size $stores] stores and [llength $gates] clock gates hung on 
 global_connect
 balance_groups
 estimate_parasitics -placement
+
+# Stop on a clock buffer or gate left without a driver
+foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal] && ([$term getNet] eq "NULL" || [net_driver [$term getNet]] eq "" && ![llength [[$term getNet] getBTerms]])} {
+            error "flow: [$inst getName]/[[$term getMTerm] getName] has no driver"
+        }
+    }
+}
 
 # Read the constraints again against the built tree
 set ::clock_tree_built 1

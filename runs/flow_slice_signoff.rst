@@ -45,3 +45,20 @@ registers of the flow table's stage-6 entries (``_66771_`` and others in the
 netlist), and every register whose next state reads one of them counts as
 different. The final netlist is proved equal to the synthesized one, register
 by register, and the synthesized one passes every bench run.
+
+The ``frames`` failure on the final netlist was a race in the bench, not in
+the netlist. The bench changed ``fwd_room`` and ``prs_level`` from an initial
+block, which Verilator runs as blocking assignments at the clock edge, so
+whether the slice's ``room`` register took the new value at that edge depended
+on the evaluation order, which differed between the netlists. Icarus Verilog,
+with standard event order, passed the run on the RTL and on both netlists, and
+Verilator passed it on the final netlist once the bench changed the two inputs
+0.1 ns after the edge. The bench now does so, and ``signoff run
+signoff/flow_slice.toml --only gatesim`` then passed every run on both
+netlists (run ``slice-gatesim-2``). The bench's other initial-block
+assignments (``cfg_`` accesses and ``rst_n``) carry the same latent race.
+
+Run ``slice-signoff-2`` repeated the whole run with the pending list in place
+(and before the bench change): ``SIGNOFF OPEN flow_slice (not signed off): 24
+passed; open: gatesim, rtl, routing, slack, electrical``, and the record check
+passed against ``runs/signoff.csv``.

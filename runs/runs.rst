@@ -185,3 +185,25 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 3
      - 13,122
      - flow_slice_signoff.rst
+   * - slice-signoff-2
+     - slice
+     - 2c31d98, 3e2a499
+     - whole sign-off run (OPEN: gatesim, rtl, routing, slack, electrical)
+     - -26.5 (SS)
+     - -107.6
+     - -5.1 (FF)
+     - -
+     - 3
+     - 13,122
+     - flow_slice_signoff.rst
+   * - slice-gatesim-2
+     - slice
+     - 2c31d98, bench change of the next commit
+     - sign-off gatesim alone on slice-final-1, every run passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - flow_slice_signoff.rst

@@ -3,14 +3,16 @@ include = ["signoff/condor_ftu.limits.toml", "signoff/condor_ftu.bumps.toml"]
 design = "design.json"
 patience = 8
 
-# The routed slice's hand-off views; the early check in CI names the placed abstract instead
+# The routed slice's hand-off views; the early check in CI names the placed abstract instead.
+# The top's final layout; an earlier stage may be named for a first look, which then has no GDS.
 [vars]
 slice_views = "build/flow/flow_slice/views"
+top_stage = "6_final"
 
 [files]
 synth = "build/flow/condor_ftu/1_synth.v"
-odb = "build/flow/condor_ftu/6_final.odb"
-gds = "build/flow/condor_ftu/6_final.gds"
+odb = "build/flow/condor_ftu/$top_stage.odb"
+gds = "build/flow/condor_ftu/$top_stage.gds"
 
 [[mode]]
 name = "func"
@@ -83,6 +85,36 @@ load_ff = 5
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# AHB-Lite inputs that a word-only register slave does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "registers are whole 32-bit words, so the byte offset is not decoded; bursts are served beat by beat, so htrans[0] (SEQ against NONSEQ) and hburst do not matter; protection is not checked"
+
+# The AHB crossing: a four-phase handshake with the fields held on the sending side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_reg", "u_regs.core_ack_reg"]
+reason = "request and acknowledge of the four-phase handshake, each through a two-flop ftu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_write_reg", "u_regs.held_wdata[*]_reg", "u_regs.held_address[*]_reg"]
+reason = "held in the hclk domain while the request crosses; the core copies them once, on the edge at which its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_error_reg", "u_regs.core_rdata[*]_reg"]
+reason = "held in the core domain until the acknowledge has crossed; the hclk side takes them on the edge at which its synchronized acknowledge rises"
+
+# The raw core reset also enters each slice, whose own ftu_reset_sync takes it
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
+modes = ["func"]
+reason = "each slice synchronizes rst_n in its own two-flop ftu_reset_sync, which the slice's own sign-off checks"
 
 # raw pin resets into their synchronizers
 [[crossing]]

@@ -698,8 +698,16 @@ module flow_slice_tb;
           end
         end
         OP_POLL_READY: poll_ready();
-        OP_PRESSURE: prs_level <= rec_a(pc)[1:0];
-        OP_ROOM: fwd_room <= rec_a(pc)[0];
+        // Change pressure and room just after the edge, since Verilator runs these initial-block
+        // assignments as blocking ones and the DUT's sampling edge would otherwise race them.
+        OP_PRESSURE: begin
+          #0.1;
+          prs_level = rec_a(pc)[1:0];
+        end
+        OP_ROOM: begin
+          #0.1;
+          fwd_room = rec_a(pc)[0];
+        end
         OP_DRAIN: drain(int'(rec_a(pc)), int'(rec_aux(pc)));
         OP_RESET: apply_reset(int'(rec_b(pc)), rec_aux(pc)[0]);
         OP_WINDOW: begin

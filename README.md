@@ -28,7 +28,7 @@ from `signoff` 1.6d.
 | Slice clock | slew at most 60 ps at TT | 39.9 ps at TT, 52 ps at SS; skew 61 ps; port skew 24 ps | slice-signoff-1 |
 | Slice static IR drop | at most 1% (the slice's share of 3%) | 0.34% (2.37 mV), 43.9 mW | slice-signoff-1 |
 | Slice DRC, LVS | clean | DRC and LVS pass; router check: 3 M4 spacing markers | slice-signoff-1 |
-| Slice whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim, rtl, routing, slack, electrical (all in `signoff/pending`) | slice-signoff-1 |
+| Slice whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: rtl, routing, slack, electrical in `signoff/pending`; gatesim passes since the bench fix | slice-signoff-2, slice-gatesim-2 |
 | Slice scan flush, four-state reset check | pass | 4 chains of 1,643 flops flushed; 7 control outputs known after reset | slice-final-1, `checks/` |
 | Top placed slack at SS | within 50 ps of 1.0 ns | -2.1 ps on ideal clocks | top-place-2 |
 | Top clock tree | balanced to the slices' insertion delay | slices' registers 8 ps after the top's mean at SS, 15 ps at FF; top skew 70 ps | top-cts-1 |
@@ -80,14 +80,15 @@ Open:
   not finish; the top's own global route stands in for it once it ends.
 - Slice sign-off misses, each in `signoff/pending`: setup -26.5 ps at SS and hold -5.1 ps at FF,
   slew over Liberty's limit on 301 pins at SS, 3 M4 spacing markers where the floorplan stacks
-  SRAMs without a gap, 80 registers that synthesis renamed so that the rtl check cannot match them,
-  and one bench run that fails only on the final netlist in sign-off's zero-delay simulation while
-  the final netlist is proved equal to the synthesized one. `flow/eco_timing.tcl` (timing repair on
+  SRAMs without a gap, and 80 registers that synthesis renamed so that the rtl check cannot match
+  them. `flow/eco_timing.tcl` (timing repair on
   the routed layout) is written but not in the make chain, since its detailed route re-routed the
   whole block.
 - The top's gated egress registers of port 3 reach 98 ps of clock slew at SS after the tree.
 - The slice port budgets are the starting estimates in `constraints/flow_slice.sdc`; they are not
   yet checked by flat timing.
+- The slice bench's `cfg_` accesses and `rst_n` are driven from an initial block at the clock edge,
+  a race in Verilator that no run has shown yet; the same race made a gate-level run fail.
 - The slice is 37,883 cells against the planned 24,000, even at the smallest accepted
   `NUM_CLASSES` (runs/first_synthesis.rst).
 - The sweeper's write drop in its evaluation state (`rtl/flow_table.sv`) cannot be reached, since
