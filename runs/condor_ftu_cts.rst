@@ -113,3 +113,33 @@ Run top-cts-1
 The slices' registers land 8 ps after the top's mean at SS and 15 ps after it
 at FF. The clock pins of port 3's gated egress registers reach 98 ps of slew at
 SS, over the 60 ps that sign-off allows at TT.
+
+Run top-cts-2
+-------------
+
+The first sign-off look at ``top-cts-1`` (run ``top-signoff-0``) found 1,734
+registers whose clock pin takes no clock, and four gate feeds without a driver:
+
+.. code-block:: text
+
+   undriven 4 undriven nets and pins not listed under [[allow]] what = "undriven": clkbuf_gate_feed_12_0.A, clkbuf_gate_feed_13_0.A, ...
+   clocked/func 1734 registers whose clock pin can switch and takes no clock of the SDC: emu_tdata[0]_reg, ...
+
+The gate and store feeds had been hung on the inner nets of a group's delay
+chain, and the second balancing rebuilt the chain and destroyed those nets.
+The registers behind the six clock gates (the merge's output and skid stages
+and the egress buffers' head stages) were therefore unclocked in
+``top-cts-a`` to ``top-cts-d`` and ``top-cts-1``, and the figures above count
+only the 2,708 ungated registers. ``flow/cts_top.tcl`` now hands such branches
+to the rebuilt chain and stops on any clock buffer or gate without a driver.
+``top-cts-2`` (commit 9c2de85) clocks all 4,442 registers:
+
+.. code-block:: text
+
+   4_1_cts: clock slow insertion 576-649 mean 606 skew 73 slew 99 ps; fast insertion 352-408 mean 370 skew 55 slew 85 ps
+   4_1_cts: slow setup -17.6 tns -17.6 hold 25.0 hold_tns 0.0; fast setup 229.2 tns 0.0 hold 6.8 hold_tns 0.0; cells 33286
+   slow: worst clock slew 98.6 ps at u_egress3.h0_keep[16]_reg/CLK
+   slow: slice clock u_slice0/clk 311.6 ps, its registers at 613.5 ps, +7.7 ps off the top's mean
+
+The worst clock slew, 99 ps at SS, is at port 3's gated egress registers,
+whose gate stands far from its 288 registers; sign-off allows 60 ps at TT.

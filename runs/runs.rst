@@ -207,3 +207,58 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - -
      - -
      - flow_slice_signoff.rst
+   * - top-place-2
+     - top
+     - 2c31d98, cd91a60
+     - detailed placement, stores upright
+     - -2.1
+     - -3.7
+     - 15.7
+     - -
+     - -
+     - 102,504
+     - condor_ftu_place.rst
+   * - top-cts-1
+     - top
+     - 2c31d98, cd91a60
+     - clock tree and repair (gated registers left unclocked)
+     - -17.4 (SS)
+     - -17.4
+     - 28.8 (SS), 8.5 (FF)
+     - -
+     - -
+     - 102,768
+     - condor_ftu_cts.rst
+   * - top-signoff-0
+     - top
+     - 2c31d98, cd91a60
+     - whole sign-off run on top-cts-1, before routing (FAIL)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - condor_ftu_signoff.rst
+   * - top-cts-2
+     - top
+     - 2c31d98, 9c2de85
+     - clock tree and repair
+     - -17.6 (SS)
+     - -17.6
+     - 25.0 (SS), 6.8 (FF)
+     - -
+     - -
+     - 102,857
+     - condor_ftu_cts.rst
+   * - top-signoff-1
+     - top
+     - 2c31d98, 9c2de85
+     - whole sign-off run on top-cts-2, before routing (FAIL)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - condor_ftu_signoff.rst

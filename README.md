@@ -31,15 +31,16 @@ from `signoff` 1.6d.
 | Slice whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: rtl, routing, slack, electrical in `signoff/pending`; gatesim passes since the bench fix | slice-signoff-2, slice-gatesim-2 |
 | Slice scan flush, four-state reset check | pass | 4 chains of 1,643 flops flushed; 7 control outputs known after reset | slice-final-1, `checks/` |
 | Top placed slack at SS | within 50 ps of 1.0 ns | -2.1 ps on ideal clocks | top-place-2 |
-| Top clock tree | balanced to the slices' insertion delay | slices' registers 8 ps after the top's mean at SS, 15 ps at FF; top skew 70 ps | top-cts-1 |
-| Top routing, GDS, whole sign-off, flat timing | as the sign-off limits | not reached yet | none |
+| Top clock tree | balanced to the slices' insertion delay | slices' registers 8 ps after the top's mean at SS; top skew 73 ps; clock slew 99 ps at SS on port 3's gated registers | top-cts-2 |
+| Top function and logic | sign-off checks pass | bench, gatesim, coverage, mutants, structure, crossings pass; equiv and rtl miss at the 4 stitched scan inputs of `u_slice0` | top-signoff-1 |
+| Top routing, GDS, timing, IR drop, DRC, LVS, flat timing | as the sign-off limits | not reached: the top is not routed; its whole sign-off run judged the clock-tree database | top-signoff-1 |
 | Slice size | 24,000 cells planned, NUM_CLASSES 8 to 32 | 37,883 cells at NUM_CLASSES 8 (50,419 at 16) | slice-signoff-1, synth-16 |
 | Top size (own logic) | 18,000 cells planned | 23,482 cells | synth-8 |
 | Starting utilization | 54% slice, 52% top | 53.9% slice, 51.9% top (strip less keep-out) | synth-8 |
 | Outlines (frozen) | rectangles | slice 101.088 x 233.28 um, die 428.112 x 275.94 um | top-place-2 |
 | Channels between slices | at most 12 um | 6.48 um | top-place-2 |
 | PLL keep-out | 45 x 35 um, no cells or signal routing | no cell inside, obstructions on M1 to M7 | top-place-2, floorplan check |
-| SLVT share | at most 28% at each level | 0% (LVT and RVT only) | slice-final-1, top-place-2 |
+| SLVT share | at most 28% at each level | 0% (LVT and RVT only) | slice-final-1, top-place-2, `runs/checks/` |
 
 ## RTL freeze
 
@@ -67,7 +68,9 @@ Closed:
   a whole sign-off run on record (runs/flow_slice_signoff.rst).
 - The top placed with upright egress stores and its clock tree built: a balanced trunk to the four
   slice pins, and one register group per slice fed from the trunk beside its pin
-  (runs/condor_ftu_cts.rst).
+  (runs/condor_ftu_cts.rst). A whole sign-off run judged the clock-tree database, and its function,
+  logic, crossing, placement and grid checks pass but for the stitched scan inputs
+  (runs/condor_ftu_signoff.rst).
 - The project's own checks in `checks/`, each seen to fail on a broken input: scan flush and
   four-state reset check (pass on the routed slice), utilization, SLVT share, flat timing and the
   clock-tree figures across both levels. `make signoff` rebuilds both levels and runs the sign-off
@@ -75,9 +78,12 @@ Closed:
 
 Open:
 
-- The top's global and detailed routing, its GDS, its whole sign-off run, flat timing across both
-  levels and the top's own checks are not done. The strip check of the upright-store floorplan did
-  not finish; the top's own global route stands in for it once it ends.
+- The top's global and detailed routing, its GDS, a whole sign-off run on a routed top, flat timing
+  across both levels (the script is ready and needs the top's routed netlist and parasitics) and the
+  top's scan flush and reset check are not done. The strip check of the upright-store floorplan did
+  not finish, and the top's own global route was still removing overflow after 45 minutes.
+- The top's power grid lets the strip's top M2 rail touch the slices' obstructions (124 shorts), and
+  the four scan inputs of `u_slice0` that stitching feeds are not declared to sign-off.
 - Slice sign-off misses, each in `signoff/pending`: setup -26.5 ps at SS and hold -5.1 ps at FF,
   slew over Liberty's limit on 301 pins at SS, 3 M4 spacing markers where the floorplan stacks
   SRAMs without a gap, and 80 registers that synthesis renamed so that the rtl check cannot match
