@@ -180,8 +180,9 @@ by their record in ``runs/``.
      - minor
      - No change. A slice fed over its M6 pins is estimated at about 0.3% and
        the top at about 1%.
-     - sign-off ``ir`` at both levels (not run yet, since neither level is
-       routed)
+     - sign-off ``ir`` in ``runs/flow_slice_signoff.rst``: 0.34% in the slice
+       fed over its M6 pins (``slice-signoff-1``); the top, fed at its bumps,
+       is not routed yet
    * - R20
      - A clock gate closed during reset kept its registers from resetting.
      - minor
