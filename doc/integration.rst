@@ -67,13 +67,18 @@ Hand-off views
 ==============
 
 Both levels hand over GDS, LEF, Liberty, the final netlist, SPEF and SDC. The
-Liberty and SPEF come as one file per corner (slow, fast and typical), each
-written in a session with that corner alone. ``make views`` builds them from a
+Liberty comes as one file per corner (slow, fast and typical), each written in
+a session with that corner alone, and the SPEF from the routed layout serves
+every corner, since the kit has one set of extraction rules. ``make
+views-slice`` builds the slice's set in ``build/flow/flow_slice/views/`` from a
 clean checkout.
 
-The ``flow_slice`` views are the ones that the top was built with, and one set
-serves all four instances. The slice's Liberty gives its clock insertion
-delay, to which the top's own tree is balanced. To time the two levels flat,
+The slice also writes early views from its global route
+(``build/flow/flow_slice/views_grt/``), on which the top builds its clock tree
+and routes, so that the top need not wait for the slice's detailed routing. The
+top's fill, GDS and sign-off use the final views, and one set serves all four
+instances. The clock tree paths in the slice's Liberty give its insertion
+delay, to which the top's register groups are balanced. To time the two levels flat,
 link the top's final netlist with the slice's, read the top's SPEF, and read
 the slice's SPEF once for each instance with ``-path u_slice0`` to
 ``-path u_slice3``.
