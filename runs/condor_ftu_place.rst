@@ -140,3 +140,20 @@ a quarter of M6 kept, and again with 5%, its global route after a quick
 placement had not ended after 30 minutes and was stopped. The placed top was
 built past it (``make -o build/flow/condor_ftu/reports/strip_route.rpt``), and
 its own global route stands as the strip's proof (run top-grt-1).
+
+Run top-grt-1
+-------------
+
+``make groute-top`` on ``top-cts-2`` (M2 to M7 at 0.25, M6 at 0.05). The first
+pass left overflow, and the router was still in its extra iterations to remove
+it when the session ended:
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 21/50
+
+The iterations slowed from 30 s to several minutes each. The earlier run on the
+turned stores (``strip-1``) routed the strip with no overflow, so the upright
+stores, which leave M6 as the only east-west layer over 4 x 46 um of the strip,
+are the suspected cause. The congestion map is not yet drawn.

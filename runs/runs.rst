@@ -262,3 +262,14 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - -
      - -
      - condor_ftu_signoff.rst
+   * - top-grt-1
+     - top
+     - 2c31d98, 9c2de85
+     - global route, stopped in its overflow iterations
+     - -
+     - -
+     - -
+     - not ended
+     - -
+     - -
+     - condor_ftu_place.rst
