@@ -43,6 +43,7 @@ set strip_top [expr {$margin + $strip_height}]
 set keepout [list [expr {$die_width - $keepout_width}] 0 $die_width $keepout_height]
 
 # Keep rows only in the strip and in a thin band above the slices for the MAC port buffers, none in the PLL keep-out
+# The strip's rows stop one row short of the slices, since the rail on the last row's edge touched their obstructions.
 set rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -57,7 +58,7 @@ set band_start [ord::microns_to_dbu [expr {$die_height - $margin - $port_rows}]]
 set core_end [ord::microns_to_dbu [expr {$margin + $core_width}]]
 foreach entry $rows {
     lassign $entry name site x y top orient
-    if {$top > $strip_end && $y < $band_start} continue
+    if {$top > $strip_end - ($top - $y) && $y < $band_start} continue
     set end [expr {$y < $keepout_top ? $keepout_left : $core_end}]
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL [expr {($end - $x) / $site_width}] $site_width
 }
@@ -120,24 +121,28 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 # Keep the port buffer rows free of global placement; only the port buffers go there
 create_blockage -region [list $x0 [expr {$die_height - $margin - $port_rows}] [expr {$x0 + $core_width}] [expr {$die_height - $margin}]] -soft
 
-# Place the top's MAC pins right over the matching pins of their slices
+# Keep each port's MAC pins over its slice's MAC pins
+# The slice's pins alternate between M3 and M5 at 24 nm apart, so the top's own M5 pins take a wider span.
 set index 0
 foreach slice $slices {
+    set xs {}
     foreach term [$slice getITerms] {
-        set pin [[$term getMTerm] getName]
-        if {![string match mac_* $pin]} continue
-        set box [$term getBBox]
-        set port "mac${index}_[string range $pin 4 end]"
-        place_pin -pin_name $port -layer M5 -location [list [um [$box xCenter]] $die_height] -pin_size {0.024 0.084}
+        if {[string match mac_* [[$term getMTerm] getName]]} {
+            lappend xs [um [[$term getBBox] xCenter]]
+        }
     }
+    set from [expr {max($x0, [tcl::mathfunc::min {*}$xs] - 10)}]
+    set to [expr {min($x0 + $core_width, [tcl::mathfunc::max {*}$xs] + 10)}]
+    set_io_pin_constraint -pin_names [port_names mac${index}_*] -region [format "top:%.3f-%.3f" $from $to]
     incr index
 }
 
 # Put the core clock just west of the keep-out with its reset, the emulator stream at the middle of
 # the south edge, and the AHB-Lite and test pins at the west end of the strip
 set clock_x [expr {[lindex $keepout 0] - 2}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.084}
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$clock_x - 1}] 0] -pin_size {0.024 0.084}
+# The location is the pin's centre, so it stands half its length inside the edge
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0.042] -pin_size {0.024 0.084}
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$clock_x - 1}] 0.042] -pin_size {0.024 0.084}
 set emu_span 100
 set_io_pin_constraint -pin_names [port_names emu_*] -region [format "bottom:%.3f-%.3f" [expr {($die_width - $emu_span) / 2}] [expr {($die_width + $emu_span) / 2}]]
 set west [concat [port_names {ahb_* hclk hresetn}] [port_names {test_mode scan_en scan_in* scan_out*}]]

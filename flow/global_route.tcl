@@ -6,16 +6,13 @@ load_built_checkpoint 4_1_cts.odb
 # Keep the crowded lower layers for pin access and push the long routes up
 # With a flat 0.25, M2 and M3 carried most wires and detailed routing still had 2,700 markers after
 # three passes of over 20 minutes each, most of them end-of-line keep-outs on M2.
-# The top keeps 0.25, as its strip's first global route did, but almost all of M6, the only
-# east-west layer over an upright store.
 if {$level eq "flow_slice"} {
     set_global_routing_layer_adjustment M2 0.5
     set_global_routing_layer_adjustment M3 0.4
     set_global_routing_layer_adjustment M4-M5 0.2
     set_global_routing_layer_adjustment [max_layer] 0.1
 } else {
-    set_global_routing_layer_adjustment M2-[max_layer] 0.25
-    set_global_routing_layer_adjustment M6 0.05
+    source flow/top_layers.tcl
 }
 
 # Route signals and clocks to M6

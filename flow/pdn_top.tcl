@@ -11,11 +11,12 @@ set_voltage_domain -power VDD -ground VSS
 # Lay rails and M5 and M6 straps in the strip, and M7 to M9 straps over the whole die
 # The slices own M1 to M6, so only M7 and above cross them. M8 and M9 carry power only, and the
 # M9 straps are the supply pins. The cut pitches keep the stacked vias within the deck's spacing.
+# M6 is the only east-west layer over an upright store, so its straps are narrow and 21.6 um apart.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 21.6 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 2.0

@@ -7,18 +7,16 @@ read_constraints
 global_placement -routability_driven -density 0.60
 detailed_placement
 
-# Route globally with a quarter of each layer kept for the detailed router, but almost all of M6
-# Over an upright store M6 is the only east-west layer, and a quarter kept there left too few tracks.
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M6 0.05
+# Route globally with the top's layer adjustments
+source flow/top_layers.tcl
 utl::redirectStringBegin
-set failed [catch {global_route -congestion_iterations 50 -congestion_report_file $out/reports/strip_congestion.rpt -verbose} message]
+set failed [catch {global_route -congestion_iterations 20 -congestion_report_file $out/reports/strip_congestion.rpt -verbose} message]
 set log [utl::redirectStringEnd]
 puts -nonewline $log
 
 # Record the usage and the congestion map
 set report [open $out/reports/strip_route.rpt w]
-puts $report "Global route of the condor_ftu floorplan after a quick placement, M2-M7, adjustment 0.25 (M6 0.05)"
+puts $report "Global route of the condor_ftu floorplan after a quick placement, M2-M7, adjustments of flow/top_layers.tcl"
 set table [string first "Final congestion report" $log]
 puts $report [string range $log $table end]
 close $report

@@ -101,7 +101,7 @@ $(SLICE_BUILD)/flow_slice_%.lib: $(SLICE_BUILD)/3_4_place.odb flow/abstract.tcl 
 $(SLICE_BUILD)/flow_slice.lef: $(SLICE_BUILD)/flow_slice_slow.lib ;
 
 # Global route of the top's floorplan to prove the strip
-$(TOP_BUILD)/reports/strip_route.rpt: $(TOP_BUILD)/2_3_pdn.odb flow/strip_route.tcl $(FLOW_COMMON)
+$(TOP_BUILD)/reports/strip_route.rpt: $(TOP_BUILD)/2_3_pdn.odb flow/strip_route.tcl flow/top_layers.tcl $(FLOW_COMMON)
 	$(call run_stage,condor_ftu,flow/strip_route.tcl,-gui)
 
 flow-clean:

@@ -157,3 +157,93 @@ The iterations slowed from 30 s to several minutes each. The earlier run on the
 turned stores (``strip-1``) routed the strip with no overflow, so the upright
 stores, which leave M6 as the only east-west layer over 4 x 46 um of the strip,
 are the suspected cause. The congestion map is not yet drawn.
+
+Strip cuts and the M6 straps
+----------------------------
+
+Run ``top-grt-2`` repeated the global route of ``top-cts-2`` with three
+overflow iterations and ``-allow_congestion``, to draw the congestion that
+``top-grt-1`` never reported:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              495445        129352           26.11%             5 /  0 / 1032
+   M4              470615        127907           27.18%             5 /  0 / 2339
+   M6              476985        170591           35.76%             6 /  0 / 2854
+   Total          2901181        597113           20.58%            18 /  9 / 6610
+
+Almost all of it was horizontal, in the strip between x = 100 and 160 um and
+between 220 and 280 um, which are the columns of port 1's and port 2's stores.
+A count of the nets whose pins lie on both sides of a cut gave 700 to 820
+nets through every cut between x = 60 and 320 um. Over an upright store only
+M6 runs east and west, and the M6 straps of the power grid (0.288 um every
+5.4 um) took about 80 of its 525 tracks there. The rest of the report came
+from the MAC pins: each was centred on the die edge, so half of it lay
+outside the die, and the pins copied the slices' x positions, where the
+slices' M3 and M5 pins stand 24 nm apart, so that neighbouring M5 pins
+overlapped (the 120 pin shorts of ``top-signoff-1``).
+
+The floorplan was then judged by the strip check alone: a quick placement and
+a global route with five overflow iterations and ``-allow_congestion``, about
+four minutes a run with 4 threads. Each run changed one thing against the
+one it names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow (M4 / M6 / total)
+     - Where
+   * - strip-2
+     - floorplan of top-place-2, MAC pins fixed
+     - 653 / 838 / 1,621
+     - ports 1 and 2's stores
+   * - strip-3
+     - strip-2, M6 straps of 0.16 um every 10.8 um
+     - 251 / 416 / 773
+     - port 2's stores
+   * - strip-4
+     - strip-3, ports 1 and 2's stores under the east half of their slices
+     - 3,869 / 1,422 / 5,832
+     - port 2's stores
+   * - strip-5
+     - strip-3, emulator pins only between port 1's and port 2's stores
+     - 1,417 / 1,421 / 3,405
+     - port 2's first pair
+   * - strip-6
+     - strip-5, port 2's stores under the east half
+     - 3,756 / 2,390 / 6,968
+     - west of port 2's stores
+   * - strip-7
+     - strip-5, ports 0 to 2's pairs either side of their slice's south pins
+     - 1,098 / 935 / 2,478
+     - port 2's first pair
+   * - strip-8
+     - strip-3, M6 straps every 21.6 um
+     - 196 / 370 / 686
+     - port 2's stores
+   * - strip-9
+     - strip-8, adjustments of 0.2 on M2 and M4 and none on M6
+     - 25 / 319 / 428
+     - port 2's stores
+
+Moving the stores away from the slices' south pins made things worse
+(strip-4, strip-6): the logic then gathered between the pins and the stores,
+and the merge followed it east, so that the emulator stream and port 2's
+forwarded stream both crossed the same pair. With the pairs either side of
+the pins (strip-7) the merge's registers settled in port 2's gap and the
+emulator stream crossed port 2's first pair. An inclusive region for the
+merge's cells stopped the quick placement (GPL-0305, the placer diverged),
+and M6 straps only in the rows above and below the stores left every store
+unconnected (PSM-0069), since the stores' own grid stops at their halo.
+
+The floorplan therefore keeps the stores where they were. The power grid now
+has M6 straps of 0.16 um every 21.6 um (flow/pdn_top.tcl), and the top's
+global routing keeps 0.2 of M2 and M4 and none of M6 for the detailed router
+(flow/top_layers.tcl, read by the strip check and the top's global route).
+The MAC pins are placed by the pin placer inside a span over their slice's
+pins, and the clock and reset pins stand inside the edge. The strip's rows
+stop one row short of the slices, which takes away the rail shorts against
+the slices' obstructions.
