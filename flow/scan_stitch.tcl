@@ -78,8 +78,9 @@ dict for {clock flops} $flops_of {
     puts "scan: [llength $flops] scan flops on $clock"
 }
 
-# Chains by level: each from a scan_in port to its end, on one clock
-# At the top the clk chains end on the first slice's scan inputs, which the RTL already links through the four slices.
+# Chains by level: each from its start to a scan_out port, on one clock
+# At the top the clk chains start on the last slice's scan outputs, since the RTL already links the four
+# slices from the scan_in ports. The slices' scan inputs then stay as the RTL has them.
 if {$level eq "flow_slice"} {
     set chains {0 clk 1 clk 2 clk 3 clk}
 } else {
@@ -108,27 +109,33 @@ dict for {clock total} $count_of {
         incr part
         set links [lrange $ordered $first $last]
 
-        # Start at the scan_in port
-        set port [$block findBTerm "scan_in\[$chain\]"]
-        set previous [$port getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-            $port connect $previous
+        # Start at the scan_in port, or at the top on the last slice's scan output
+        if {$level eq "flow_slice" || $clock eq "hclk"} {
+            set port [$block findBTerm "scan_in\[$chain\]"]
+            set previous [$port getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+                $port connect $previous
+            }
+        } else {
+            set slice_output [[$block findInst u_slice3] findITerm "scan_out\[$chain\]"]
+            set previous [odb::dbNet_create $block "slice_scan_out_$chain"]
+            $slice_output disconnect
+            $slice_output connect $previous
         }
+        dict set start_of $chain $previous
         foreach flop $links {
             [$flop findITerm SI] connect $previous
             set previous [output_net [$flop findITerm QN] "[$flop getName]_scan"]
         }
 
-        # End on the scan_out port, or at the top on the first slice's scan input
-        if {$level eq "flow_slice" || $clock eq "hclk"} {
-            set port [$block findBTerm "scan_out\[$chain\]"]
-            $port disconnect
-            $port connect $previous
-        } else {
-            set slice_input [[$block findInst u_slice0] findITerm "scan_in\[$chain\]"]
-            $slice_input disconnect
-            $slice_input connect $previous
+        # End on the scan_out port, and drop its old net once nothing else is on it
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set old [$port getNet]
+        $port disconnect
+        $port connect $previous
+        if {$old ne "NULL" && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
         }
         dict set length_of $chain [llength $links]
         puts $report "chain $chain clock $clock flops [llength $links] first [[lindex $links 0] getName] last [[lindex $links end] getName]"
@@ -196,10 +203,8 @@ build_tree scan_en [lsort -unique $enables] [[ord::get_db] findMaster BUFx4_ASAP
 # Remove the scan outputs' old tie-offs and tie cells left without loads
 remove_dangling_drivers
 
-# Trace each chain from its scan input to its end
-proc trace_chain {chain} {
-    set block [ord::get_db_block]
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+# Trace each chain from its start to its end
+proc trace_chain {net} {
     set count 0
     while 1 {
         set next ""
@@ -217,7 +222,7 @@ proc trace_chain {chain} {
 }
 set report [open $out/reports/scan_chains.rpt a]
 dict for {chain clock} $chains {
-    lassign [trace_chain $chain] count net
+    lassign [trace_chain [dict get $start_of $chain]] count net
     set ends [concat [lmap port [$net getBTerms] {$port getName}] [lmap term [$net getITerms] {expr {[[[$term getInst] getMaster] isBlock] ? "[[$term getInst] getName]/[[$term getMTerm] getName]" : [continue]}}]]
     puts $report "chain $chain traced through $count flops to $ends"
     puts "scan: chain $chain traced through $count flops to $ends"
