@@ -354,3 +354,53 @@ proc drive_gates {chosen target rounds {stores 0}} {
 }
 
 set trim_index 0
+
+# Give clock pins that lie far from their leaf buffer a buffer of their own
+# The tree builder's clusters sometimes take a register over 100 um away (slew 99 ps at the slow corner).
+# Such pins are fed from the leaf buffer's input through repeaters 35 um apart.
+proc mend_stray_sinks {distance master} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $distance]
+    set mended 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        lassign [$driver getLocation] x0 y0
+        set far {}
+        foreach term [input_terms $net] {
+            if {[[[$term getInst] getMaster] isBlock]} continue
+            set box [$term getBBox]
+            if {abs([$box xCenter] - $x0) + abs([$box yCenter] - $y0) > $limit} {
+                lappend far $term
+            }
+        }
+        if {![llength $far]} continue
+
+        # Lay the chain from the leaf buffer towards the pins' centre
+        set x 0
+        set y 0
+        foreach term $far {
+            set box [$term getBBox]
+            incr x [$box xCenter]
+            incr y [$box yCenter]
+        }
+        set to [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
+        set chain {}
+        set feed [[$driver findITerm A] getNet]
+        for {set k 0} {$k < [chain_length [list $x0 $y0] $to]} {incr k} {
+            set repeater [clock_buffer clkbuf_stray_[incr ::stray_index] $master $x0 $y0]
+            [$repeater findITerm A] connect $feed
+            set feed [[$repeater findITerm Y] getNet]
+            lappend chain $repeater
+        }
+        spread_chain $chain [list $x0 $y0] $to
+        [lindex $chain end] setLocation {*}$to
+        foreach term $far {
+            $term disconnect
+            $term connect $feed
+        }
+        incr mended [llength $far]
+    }
+    return $mended
+}

@@ -107,6 +107,7 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
     -distance_between_buffers 35 -repair_clock_nets -dont_use_dummy_load \
     -clk_nets [join [concat $group_nets hclk $gated_nets]]
 puts "flow: [llength $gates] core clock gates taken off clk, group, gated and hclk trees built"
+puts "flow: [mend_stray_sinks 40 [$db findMaster BUFx4_ASAP7_75t_L]] clock pins over 40 um from their leaf buffer fed apart"
 
 # Buffer both clock pins inside the core
 set core [$block getCoreArea]

@@ -26,10 +26,12 @@ foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair setup, then hold, with the global router following each change
+# Repair slew and capacitance, then setup, then hold, with the global router following each change
 # The margins are those of the earlier stages; the routed wires of every net that changed are taken
-# up and routed again below.
+# up and routed again below. repair_design warns that it has no estimated parasitics (EST-0027), and
+# works from the routed ones read above.
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin 10 -skip_buffer_removal
 detailed_placement

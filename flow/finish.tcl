@@ -2,7 +2,9 @@
 source flow/common.tcl
 source flow/backend.tcl
 source flow/tidy.tcl
-load_built_checkpoint 5_2_route.odb
+
+# Start from the routed layout, or from its timing repair where make names it
+load_built_checkpoint [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_2_route"}].odb
 
 # Tidy the netlist before it is written
 # Both steps find nothing in a layout stitched by the current flow/scan_stitch.tcl.

@@ -3,7 +3,7 @@
 BACKEND_THREADS ?= 8
 BACKEND_CORNERS := slow fast
 BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl constraints/flow_slice.sdc
-TOP_BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl constraints/condor_ftu.sdc
+TOP_BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl flow/top_layers.tcl constraints/condor_ftu.sdc
 SLICE_VIEW_DIR := $(SLICE_BUILD)/views
 SLICE_FINAL_VIEWS := $(foreach corner,slow typical fast,$(SLICE_VIEW_DIR)/flow_slice_$(corner).lib)
 SLICE_EARLY_DIR := $(SLICE_BUILD)/views_grt
@@ -16,7 +16,8 @@ define backend_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	@echo "flow: $(1) $(notdir $(basename $(2)))"
 	set -o pipefail; start=$$(date +%s); \
-	LEVEL=$(1) THREADS=$(BACKEND_THREADS) CORNERS="$(BACKEND_CORNERS)" SLICE_VIEWS=$(if $(3),$(3),$(SLICE_VIEW_DIR)) QT_QPA_PLATFORM=offscreen \
+	LEVEL=$(1) THREADS=$(BACKEND_THREADS) CORNERS="$(BACKEND_CORNERS)" SLICE_VIEWS=$(if $(3),$(3),$(SLICE_VIEW_DIR)) ROUTED_STAGE=$(ROUTED_STAGE) \
+	QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -gui -threads $(BACKEND_THREADS) $(2) 2>&1 \
 	    | tee $(FLOW_BUILD)/$(1)/logs/$(notdir $(basename $(2))).log \
 	    | { grep -E '^(flow|macros|supplies|constraints|stream|Error|\[ERROR)|^[0-9]_[0-9a-z_]+:' || true; }; \
@@ -33,9 +34,8 @@ final-slice: $(SLICE_BUILD)/6_final.gds
 views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE_BUILD)/views/flow_slice_$(corner).lib)
 backend-slice: final-slice views-slice
 
-# Clock tree, global and detailed routing, fill and GDS
-# The timing repair on the routed layout (eco-slice, eco-top) is not yet in the chain: its detailed
-# route re-routed the whole block.
+# Clock tree, global and detailed routing, timing repair on the routed slice, fill and GDS
+ROUTED_STAGE := 5_2_route
 $(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/3_4_place.odb flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/cts.tcl)
 
@@ -48,7 +48,8 @@ $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/detail_route.tcl $
 $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_2_route.odb flow/eco_timing.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/eco_timing.tcl)
 
-$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/5_2_route.odb flow/finish.tcl flow/tidy.tcl $(BACKEND_COMMON)
+$(SLICE_BUILD)/6_final.gds: ROUTED_STAGE := 5_3_eco
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/5_3_eco.odb flow/finish.tcl flow/tidy.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/finish.tcl)
 
 $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_BUILD)/6_final.v: $(SLICE_BUILD)/6_final.gds ;
