@@ -357,7 +357,10 @@ set trim_index 0
 
 # Give clock pins that lie far from their leaf buffer a buffer of their own
 # The tree builder's clusters sometimes take a register over 100 um away (slew 99 ps at the slow corner).
-# Such pins are fed from the leaf buffer's input through repeaters 35 um apart.
+# Such pins are fed through repeaters 35 um apart, from as many buffer levels above the leaf buffer's
+# input as the chain has repeaters less one, so that they pass about as many buffers as their
+# neighbours. Fed from the leaf buffer's input, 70 such pins raised the skew from 73 to 182 ps, and
+# chains that started beside their feed's driver raised it to 175 ps (runs/condor_ftu_cts.rst).
 proc mend_stray_sinks {distance master} {
     set block [ord::get_db_block]
     set limit [ord::microns_to_dbu $distance]
@@ -386,9 +389,15 @@ proc mend_stray_sinks {distance master} {
             incr y [$box yCenter]
         }
         set to [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
-        set chain {}
+        set length [chain_length [list $x0 $y0] $to]
         set feed [[$driver findITerm A] getNet]
-        for {set k 0} {$k < [chain_length [list $x0 $y0] $to]} {incr k} {
+        for {set level 1} {$level < $length} {incr level} {
+            set above [net_driver $feed]
+            if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} break
+            set feed [[$above findITerm A] getNet]
+        }
+        set chain {}
+        for {set k 0} {$k < $length} {incr k} {
             set repeater [clock_buffer clkbuf_stray_[incr ::stray_index] $master $x0 $y0]
             [$repeater findITerm A] connect $feed
             set feed [[$repeater findITerm Y] getNet]

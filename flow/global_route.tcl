@@ -15,9 +15,12 @@ if {$level eq "flow_slice"} {
     source flow/top_layers.tcl
 }
 
-# Route signals and clocks to M6
+# Route signals and clocks to the level's top layer
+# At the top the cuts through the stores bind, and overflow that the router's iterations leave is
+# handed to the detailed router, whose markers judge it.
+set congestion [expr {$level eq "flow_slice" ? {} : {-allow_congestion -congestion_iterations 30}}]
 pin_access
-global_route -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
+global_route {*}$congestion -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners 5_1_routed
 
@@ -25,7 +28,7 @@ report_corners 5_1_routed
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_design.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/5_1_congestion_design.rpt
 
 # Repair setup and hold at both corners on the routed wires, then reroute what moved
 estimate_parasitics -global_routing
@@ -33,7 +36,7 @@ repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin 10 -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_timing.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/5_1_congestion_timing.rpt
 global_connect
 check_placement -verbose
 

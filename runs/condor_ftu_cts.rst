@@ -143,3 +143,50 @@ to the rebuilt chain and stops on any clock buffer or gate without a driver.
 
 The worst clock slew, 99 ps at SS, is at port 3's gated egress registers,
 whose gate stands far from its 288 registers; sign-off allows 60 ps at TT.
+
+Stray clock pins, runs top-cts-3 to top-cts-5
+---------------------------------------------
+
+The 99 ps of ``top-cts-2`` came from one register, ``u_egress3.h0_keep[16]_reg``,
+which the tree builder had put in a cluster whose leaf buffer stood 108 um
+away. The timing-driven placement spreads each gated group towards its data:
+port 3's head registers lie between x = 192 and 352 um. ``mend_stray_sinks``
+in ``flow/clock_tree.tcl`` now gives every clock pin over 40 um from its leaf
+buffer a chain of repeaters 35 um apart. The three runs below are on the
+floorplan of strip-10 (placement ``top-place-3``: -1.2 ps on ideal clocks) and
+differ only in where the chain is fed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Chain fed from
+     - Pins moved
+     - Skew at SS (ps)
+     - Worst slew at a register clock pin, SS (ps)
+     - Setup SS, hold SS / FF after repair (ps)
+   * - top-cts-3
+     - the leaf buffer's input
+     - 70
+     - 182
+     - 68.9
+     - +1.8, -65.3 / -48.2
+   * - top-cts-4
+     - as many levels above the leaf as the chain has repeaters less one
+     - 71
+     - 115
+     - 68.9
+     - -22.9, -21.9 / -23.8
+   * - top-cts-5
+     - as top-cts-4, the chain starting beside its feed's driver
+     - 67
+     - 175
+     - 68.9
+     - -7.3, -15.2 / -31.4
+
+``top-cts-4`` is kept; its odb, log and clock report were restored after
+``top-cts-5`` had overwritten them, and its other reports were not kept. Its
+worst clock slew anywhere is 148 ps at the input of a chain's first repeater,
+which stands at the leaf buffer while its feed comes from higher up. The hold
+misses left after the tree's repair are repaired again at global routing. The
+slices' registers land within 1 ps of the top's mean at SS.

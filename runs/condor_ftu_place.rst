@@ -247,3 +247,16 @@ The MAC pins are placed by the pin placer inside a span over their slice's
 pins, and the clock and reset pins stand inside the edge. The strip's rows
 stop one row short of the slices, which takes away the rail shorts against
 the slices' obstructions.
+
+Run strip-10, ``make strip-top`` with 8 threads on that floorplan (flow of
+commit fba71e9), ended its 20 overflow iterations with 293 left, 277 of them
+on M6, and so failed:
+
+.. code-block:: text
+
+   M6              585989        180080           30.73%             6 /  0 / 277
+   Total          3048537        503794           16.53%             8 /  2 / 293
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The placed top was built past the check, and the top's own global route hands
+what overflow its iterations leave to the detailed router.

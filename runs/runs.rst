@@ -273,3 +273,36 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - -
      - -
      - condor_ftu_place.rst
+   * - top-grt-2
+     - top
+     - 2c31d98, 6491b08
+     - global route of top-cts-2, three overflow iterations
+     - -
+     - -
+     - -
+     - 6,610
+     - -
+     - -
+     - condor_ftu_place.rst
+   * - strip-2 to strip-9
+     - top
+     - 2c31d98, fba71e9 (trial copies)
+     - strip check trials, five overflow iterations each
+     - -
+     - -
+     - -
+     - 1,621 to 428
+     - -
+     - -
+     - condor_ftu_place.rst
+   * - strip-10
+     - top
+     - 2c31d98, fba71e9
+     - strip check, 20 overflow iterations (FAIL)
+     - -
+     - -
+     - -
+     - 293
+     - -
+     - -
+     - condor_ftu_place.rst
