@@ -67,8 +67,11 @@ by their record in ``runs/``.
      - One AND-OR bus feeds a single 4:1 merge, one common bus serves the
        slices and the egress counters, and the SRAMs are arranged so that a
        cut carries one stream and one register bus.
-     - ``runs/top_strip_groute.rst`` (global route of the top's floorplan
-       with no overflow, and its congestion map)
+     - ``runs/top_strip_groute.rst`` (strip-1: turned stores, no overflow,
+       but without pin access at their corner pins);
+       ``runs/condor_ftu_place.rst`` (upright stores: strip-2 to strip-9,
+       and strip-10, which ends with 293 overflow, 277 of it on M6 over port
+       2's stores). Open: the strip check fails, so the cover is not met.
    * - R6
      - The AHB crossing failed when either side reset: a short core reset made
        a write that had ended in ERROR take effect, an AHB reset cleared held

@@ -66,7 +66,27 @@ puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental
 
 # Route the changed nets and mend the router's markers
-detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) that the repair did not touch. The
+# wires of that instance's nets are then taken up too, and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -drc_report_iter_step 5 \
+        -droute_end_iter 64 -verbose 1} message]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {!$failed} break
+    if {$attempt == 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> name]} {
+        error "eco: detailed route failed: $message"
+    }
+    set inst [$block findInst [string map {\\ {}} $name]]
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: $name had no access point, its nets are taken up and routed again"
+}
 set markers 0
 if {[file exists $out/reports/5_3_eco_drc.rpt]} {
     set file [open $out/reports/5_3_eco_drc.rpt]

@@ -18,7 +18,18 @@ if {$level eq "flow_slice"} {
 # Route signals and clocks to the level's top layer
 # At the top the cuts through the stores bind, and overflow that the router's iterations leave is
 # handed to the detailed router, whose markers judge it.
-set congestion [expr {$level eq "flow_slice" ? {} : {-allow_congestion -congestion_iterations 30}}]
+set congestion [expr {$level eq "flow_slice" ? {} : {-allow_congestion -congestion_iterations 15}}]
+
+# Take the clock roots' non-default rules off at the top
+# Once its iterations stall, the router drops these rules one net at a time and starts its iterations
+# again, which had not ended after 16 minutes.
+if {$level ne "flow_slice"} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+}
 pin_access
 global_route {*}$congestion -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -306,3 +306,47 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - -
      - -
      - condor_ftu_place.rst
+   * - top-place-3
+     - top
+     - 2c31d98, fba71e9
+     - placement
+     - -1.2
+     - -1.2
+     - 14.5
+     - -
+     - -
+     - 102,523
+     - condor_ftu_place.rst
+   * - top-cts-3
+     - top
+     - 2c31d98, c6baeba
+     - clock tree and repair, stray pins fed from their leaf
+     - +1.8 (SS)
+     - 0.0
+     - -65.3 (SS), -48.2 (FF)
+     - -
+     - -
+     - 102,927
+     - condor_ftu_cts.rst
+   * - top-cts-4
+     - top
+     - 2c31d98, 7f14a23
+     - clock tree and repair, stray pins fed from higher up
+     - -22.9 (SS)
+     - -41.7
+     - -21.9 (SS), -23.8 (FF)
+     - -
+     - -
+     - 102,936
+     - condor_ftu_cts.rst
+   * - top-cts-5
+     - top
+     - 2c31d98, trial
+     - clock tree and repair, stray chains from their feed's driver
+     - -7.3 (SS)
+     - -7.3
+     - -15.2 (SS), -31.4 (FF)
+     - -
+     - -
+     - 102,927
+     - condor_ftu_cts.rst
