@@ -36,3 +36,17 @@ against 6,610 after three iterations in ``top-grt-2`` on the old power grid:
    M4              474113        128818           27.17%             4 /  0 / 292
    M6              585989        187401           31.98%             2 /  0 / 580
    Total          3049364        671643           22.03%            10 /  6 / 1030
+
+Slew and capacitance repair, setup and hold repair at both corners, each
+followed by an incremental route, then left on the global route:
+
+.. code-block:: text
+
+   5_1_routed: slow setup -42.5 tns -1514.8 hold -71.9 hold_tns -709.4; fast setup 207.4 tns 0.0 hold -48.4
+   5_1_grt: clock slow insertion 615-777 mean 655 skew 161 slew 176 ps; fast insertion 375-467 mean 399 skew 91 slew 109 ps
+   5_1_grt: slow setup -9.5 tns -9.5 hold 10.5 hold_tns 0.0; fast setup 205.6 tns 0.0 hold 9.5 hold_tns 0.0; cells 34940
+   slow: worst clock slew 176.2 ps at clkbuf_stray_41/A, at clock pins 71.7 ps at u_egress2.g_lane[0].u_store.u_macro/rclk
+
+The worst clock slew at a register or store clock pin is 71.7 ps at SS and
+40.4 ps at FF. The 176 ps is at the input of a stray pin chain's first
+repeater (see runs/condor_ftu_cts.rst).

@@ -350,3 +350,25 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - -
      - 102,927
      - condor_ftu_cts.rst
+   * - top-grt-3
+     - top
+     - 2c31d98, 7f14a23
+     - global route, stopped while the router dropped clock rules one by one
+     - -
+     - -
+     - -
+     - not ended
+     - -
+     - -
+     - condor_ftu_route.rst
+   * - top-grt-4
+     - top
+     - 2c31d98, a5a6c51
+     - global route and repair
+     - -9.5 (SS)
+     - -9.5
+     - 10.5 (SS), 9.5 (FF)
+     - 1,030
+     - -
+     - 103,012
+     - condor_ftu_route.rst
