@@ -260,3 +260,50 @@ on M6, and so failed:
 
 The placed top was built past the check, and the top's own global route hands
 what overflow its iterations leave to the detailed router.
+
+What is left
+------------
+
+The placement of ``top-place-3`` shows why the cuts stay full: the placer
+spreads each port's egress logic far beyond its own slice, since nothing
+costs it a crossing of a store column. These are the 10th, 50th and 90th
+percentiles of the x positions (um) of each block's named cells, its
+registers and stores, after global placement and stitching:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - 10%
+     - Median
+     - 90%
+   * - ``u_egress0``
+     - 30
+     - 74
+     - 177
+   * - ``u_egress1``
+     - 73
+     - 113
+     - 181
+   * - ``u_egress2``
+     - 194
+     - 273
+     - 301
+   * - ``u_egress3``
+     - 206
+     - 314
+     - 352
+   * - ``u_merge``
+     - 199
+     - 245
+     - 290
+
+Port 2's stores stand at x = 222 to 266 um, so the merge and both eastern
+ports' logic cross them. The slices' forwarded-stream pins also stand right
+over their own stores, so that three of the four lanes' write data must cross
+a store to reach its pins. An exclusive region that held the merge between
+the middle store groups (run strip-11, with the legalizer's displacement
+raised) overflowed 28,751, since the rest of the placement then crowded round
+it. Untried so far: slice pins ordered so that each lane's forwarded data
+stands over its own store's pin edge, which changes the slice's floorplan,
+and the turned stores' pin access (``runs/top_strip_groute.rst``).

@@ -50,3 +50,19 @@ followed by an incremental route, then left on the global route:
 The worst clock slew at a register or store clock pin is 71.7 ps at SS and
 40.4 ps at FF. The 176 ps is at the input of a stray pin chain's first
 repeater (see runs/condor_ftu_cts.rst).
+
+Run top-route-1
+---------------
+
+The detailed route stopped after 9 minutes, in its first pass:
+
+.. code-block:: text
+
+   Completing 70% with 6713 violations.
+   [ERROR DRT-0255] Maze Route cannot find path of net clk in worker of routeBox ( 379050 0 ) ( 383040 3990 ).
+
+The floorplan places ``clk`` and ``rst_n`` by hand, and their M5 pins stood
+12 and 24 nm off the M5 tracks (the pin placer puts every other pin on a
+track). ``flow/detail_route.tcl`` now moves any signal pin whose centre misses
+its layer's tracks onto the nearest one before routing; on ``top-grt-4`` it
+moved these two.

@@ -62,3 +62,32 @@ The SRAM pins lie on M4 with the first 48 nm from the macro's corner, and the
 slice's floorplan stacks the SRAMs of each column without a gap. A gap of one
 M4 pitch or more between stacked SRAMs is the fix at the next floorplan; the
 routed slice keeps the three markers.
+
+Timing repair on the routed slice, run slice-eco-2
+--------------------------------------------------
+
+``make eco-slice`` with 6 threads (flow of commit c6baeba) read the routed
+slice with its extracted parasitics, repaired slew and capacitance, then setup
+and hold, and took up the wires of every net that changed:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 184 slew violations.
+   [INFO RSZ-0038] Inserted 217 buffers in 182 nets.
+   [INFO RSZ-0094] Found 17 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 13 instances: 0 up, 0 up match, 0 down, 13 VT
+   [INFO RSZ-0046] Found 242 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 275 hold buffers.
+   eco: 2154 nets to route again
+
+The detailed router then assigned tracks to every net of the slice, not only
+to the 2,154, and after 44 minutes stopped in its second pass:
+
+.. code-block:: text
+
+   Completing 100% with 7299 violations.     (pass 0, 17 min 20 s)
+   Completing 100% with 745 violations.      (pass 1)
+   [ERROR DRT-1231] Pin u_flow_table.flow_window\[11\]_reg/SI does not have access point
+
+``flow/eco_timing.tcl`` now catches that error, takes up the wires of that
+instance's nets and routes again, at most three times (run slice-eco-3).

@@ -372,3 +372,14 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - -
      - 103,012
      - condor_ftu_route.rst
+   * - slice-eco-2
+     - slice
+     - 2c31d98, c6baeba
+     - timing repair on the routed slice, detailed route stopped (DRT-1231)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - flow_slice_route.rst
