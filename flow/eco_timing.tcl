@@ -78,7 +78,7 @@ for {set attempt 1} {1} {incr attempt} {
     if {$attempt == 3 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $log -> name]} {
         error "eco: detailed route failed: $message"
     }
-    set inst [$block findInst [string map {\\ {}} $name]]
+    set inst [$block findInst $name]
     foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -34,8 +34,11 @@ final-slice: $(SLICE_BUILD)/6_final.gds
 views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE_BUILD)/views/flow_slice_$(corner).lib)
 backend-slice: final-slice views-slice
 
-# Clock tree, global and detailed routing, timing repair on the routed slice, fill and GDS
-ROUTED_STAGE := 5_2_route
+# Clock tree, global and detailed routing, fill and GDS
+# The timing repair on the routed slice (eco-slice) is not yet in the chain: its detailed route
+# re-routes the whole slice and has stopped on a pin without access (runs/flow_slice_route.rst).
+# With ROUTED_STAGE=5_3_eco the finish stage starts from its result.
+ROUTED_STAGE ?= 5_2_route
 $(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/3_4_place.odb flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/cts.tcl)
 
@@ -48,8 +51,7 @@ $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/detail_route.tcl $
 $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_2_route.odb flow/eco_timing.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/eco_timing.tcl)
 
-$(SLICE_BUILD)/6_final.gds: ROUTED_STAGE := 5_3_eco
-$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/5_3_eco.odb flow/finish.tcl flow/tidy.tcl $(BACKEND_COMMON)
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/5_2_route.odb flow/finish.tcl flow/tidy.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/finish.tcl)
 
 $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_BUILD)/6_final.v: $(SLICE_BUILD)/6_final.gds ;

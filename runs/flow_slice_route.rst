@@ -91,3 +91,16 @@ to the 2,154, and after 44 minutes stopped in its second pass:
 
 ``flow/eco_timing.tcl`` now catches that error, takes up the wires of that
 instance's nets and routes again, at most three times (run slice-eco-3).
+
+Run slice-eco-3, with 4 threads (flow of commit a5a6c51), repeated the repair
+and stopped at the same pin after 80 minutes. The retry could not find the
+instance, since it stripped the escapes from the name that the router
+printed, and the database keeps them:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_flow_table.flow_window\[11\]_reg/SI does not have access point
+   [ERROR GUI-0070] invalid command name "NULL"
+
+The name is now used as printed. The repair stays out of the make chain, and
+the slice's sign-off figures remain those of the routed layout without it.

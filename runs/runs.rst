@@ -383,3 +383,25 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - -
      - -
      - flow_slice_route.rst
+   * - slice-eco-3
+     - slice
+     - 2c31d98, a5a6c51
+     - timing repair on the routed slice, stopped again (DRT-1231)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - flow_slice_route.rst
+   * - top-route-1
+     - top
+     - 2c31d98, 536e94e
+     - detailed route, stopped in pass 0 (DRT-0255 at clk)
+     - -
+     - -
+     - -
+     - -
+     - 6,713 at 70% of pass 0
+     - -
+     - condor_ftu_route.rst
