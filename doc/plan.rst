@@ -1020,6 +1020,13 @@ narrows and the strip grows for the same top area: 21.6 um more slice height
 gives a strip of 38.88 um, with 5.3 um of rows beside an egress SRAM. Redo
 these figures from the first synthesis.
 
+The upright-store floorplan at the frozen outline overflows. With the top's M6
+straps reduced to 0.16 um every 21.6 um and no M6 kept back for the detailed
+router, the strip check still ends with 293 overflow over port 2's SRAMs, and
+the placed top's global route with 1,030 (runs/condor_ftu_place.rst,
+runs/condor_ftu_route.rst). The placer spreads each port's egress logic well
+beyond its own slice, so local wires cross the SRAM columns too.
+
 Routing layers
 --------------
 
@@ -1121,7 +1128,8 @@ Power grid and IR drop
 
 A slice has M1 and M2 rails, M5 and M6 straps and a macro grid that joins the
 SRAMs' M4 supply pins to M5. Its supply pins are its M6 straps. The top has the
-same rails and straps in the strip and the pin band, and adds M7, M8 and M9
+same rails and M5 straps in the strip and the pin band, M6 straps of 0.16 um
+every 21.6 um to leave M6 free for the east-west wiring, and M7, M8 and M9
 straps over the whole die, joining each slice on its M6 pins. The top is fed
 at supply bumps on a 40 um grid for each rail, each given to sign-off as source
 points spread over its pad on M9.
