@@ -52,9 +52,10 @@ foreach port [$block getBTerms] {
 }
 
 # Route on the global guides, within the layers set for the level
-# The top's global route leaves overflow in the strip, so its search ends sooner.
+# The top's global route leaves overflow in the strip, so its search ends after five passes, where
+# the markers had stopped falling (runs/condor_ftu_route.rst).
 detailed_route -output_drc $out/reports/5_2_route_drc.rpt -drc_report_iter_step 5 \
-    -droute_end_iter [expr {$level eq "flow_slice" ? 64 : 40}] -verbose 1
+    -droute_end_iter [expr {$level eq "flow_slice" ? 64 : 5}] -verbose 1
 
 # Count the router's remaining markers
 set markers 0

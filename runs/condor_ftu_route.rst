@@ -66,3 +66,36 @@ The floorplan places ``clk`` and ``rst_n`` by hand, and their M5 pins stood
 track). ``flow/detail_route.tcl`` now moves any signal pin whose centre misses
 its layer's tracks onto the nearest one before routing; on ``top-grt-4`` it
 moved these two.
+
+Run top-route-2
+---------------
+
+The same route with the pins on their tracks (8 threads) passed the clock
+pin. Its markers fell slowly after the third pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Markers
+     - 8,476
+     - 3,396
+     - 3,018
+     - 1,992
+     - 1,927
+   * - Minutes
+     - 10.4
+     - 8
+     - 10
+     - 7
+     - 7
+
+At five to ten minutes a pass the 40 passes would have taken over three hours,
+and the run was stopped at the start of pass 5. The top's route now ends after
+five passes (``flow/detail_route.tcl``), and the markers left stand as routing
+misses.

@@ -405,3 +405,14 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 6,713 at 70% of pass 0
      - -
      - condor_ftu_route.rst
+   * - top-route-2
+     - top
+     - 2c31d98, 7c8576a
+     - detailed route, stopped at pass 5 of 40
+     - -
+     - -
+     - -
+     - 1,030 (global)
+     - 1,927 after pass 4
+     - -
+     - condor_ftu_route.rst
