@@ -99,3 +99,65 @@ At five to ten minutes a pass the 40 passes would have taken over three hours,
 and the run was stopped at the start of pass 5. The top's route now ends after
 five passes (``flow/detail_route.tcl``), and the markers left stand as routing
 misses.
+
+Run top-route-3
+---------------
+
+``make route-top`` with 14 threads (flow of commit a2709e0), five passes:
+
+.. code-block:: text
+
+   5_2_route: 1916 routing markers left
+   5_2_route: clock slow insertion 603-776 mean 642 skew 173 slew 209 ps; fast insertion 367-467 mean 390 skew 100 slew 111 ps
+   5_2_route: slow setup -39.6 tns -903.1 hold -19.0 hold_tns -89.3; fast setup 204.9 tns 0.0 hold -9.2 hold_tns -15.2
+
+Every marker lies between x = 240 and 280 um, over and beside port 2's stores,
+where the global route left its overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker
+     - Count
+   * - M6 short
+     - 741
+   * - M6 end-of-line keep-out
+     - 354
+   * - V5 cut spacing
+     - 178
+   * - M6 spacing
+     - 73
+   * - M5 and M4 end-of-line keep-out
+     - 139
+   * - M4 and M2 shorts
+     - 98
+   * - others
+     - 333
+
+Setup lost 30 ps against the global route's estimate and hold at SS 30 ps.
+The layout is taken on to fill, GDS and sign-off as it is.
+
+Pictures
+--------
+
+``runs/pictures/condor_ftu_grt_congestion.png`` is the strip of the routing
+congestion map that ``flow/global_route.tcl`` drew for ``top-grt-4``, cut to
+the strip and reduced to 64 colours with ImageMagick
+(``convert 5_1_congestion.png -gravity south -crop 1712x170+0+0 +repage -colors 64``).
+The store columns of ports 1 and 2 are the darkest. ``runs/pictures/condor_ftu_final.png``
+is the final layout that ``flow/finish.tcl`` drew (run top-final-1, reduced
+to 64 colours).
+
+.. image:: pictures/condor_ftu_grt_congestion.png
+
+Run top-final-1
+---------------
+
+``make final-top`` with 14 threads: fill, GDS with the slices' routed GDS
+merged, and extraction.
+
+.. code-block:: text
+
+   stream: build/flow/condor_ftu/6_final.gds written, 157 cells
+   6_final: clock slow insertion 602-776 mean 641 skew 174 slew 209 ps; fast insertion 366-467 mean 390 skew 100 slew 111 ps
+   6_final: slow setup -29.8 tns -234.2 hold -18.9 hold_tns -87.6; fast setup 204.9 tns 0.0 hold -9.2 hold_tns -407.1; cells 34936

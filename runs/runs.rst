@@ -416,3 +416,25 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 1,927 after pass 4
      - -
      - condor_ftu_route.rst
+   * - top-route-3
+     - top
+     - 2c31d98, a2709e0
+     - detailed route, five passes
+     - -39.6 (SS)
+     - -903.1
+     - -19.0 (SS), -9.2 (FF)
+     - 1,030 (global)
+     - 1,916
+     - 103,012
+     - condor_ftu_route.rst
+   * - top-final-1
+     - top
+     - 2c31d98, a2709e0
+     - fill, GDS, extraction
+     - -29.8 (SS)
+     - -234.2
+     - -18.9 (SS), -9.2 (FF)
+     - -
+     - 1,916 (router)
+     - 103,011
+     - condor_ftu_route.rst
