@@ -44,3 +44,90 @@ AHB handshake's request and acknowledge as synchronizers and the held fields
 as qualified data. The shorts show a floorplan fault: the strip's rows end at
 the slices' south edge, so the last row's M2 rail overlaps each slice's
 obstruction.
+
+Run top-signoff-2
+-----------------
+
+The routed top (``top-final-1``, flow of commit a2709e0) was judged in two
+runs side by side, since the deck checks take longest at the top: every layout,
+logic and timing check in one (``--only`` equiv to goals, 9 cores), DRC and LVS
+in the other (``top-signoff-2-decks``, 5 cores, its own ``--out``). The bench,
+coverage and mutant checks were not repeated; the RTL is that of
+``top-signoff-1``, where they passed, and CI runs them on every commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Result
+   * - size, placement, structure, crossings, grid, macros, gatesim
+     - pass
+   * - equiv, rtl, power, corners, parasitics, sdc, constrained, exceptions
+     - pass; each failed only on its pending row from ``top-signoff-1``, now removed
+   * - routing
+     - no open; 1,950 rule markers and 822 shorts, all signal ones over port
+       2's stores, and the pin band's lowest M2 rail against each slice's
+       obstruction at y = 272.695 um
+   * - slack
+     - setup -29.8 ps at SS (26 endpoints); hold -18.9 ps at SS, -9.6 ps at
+       TT and -9.2 ps at FF (165 endpoints at FF, most of them shift paths)
+   * - clocks
+     - clock slew 35.8 ps at TT (limit 60); port skew 93.5 ps at SS and
+       55.5 ps at TT against 50, at the emulator output registers
+   * - electrical
+     - 364 slew misses at SS (worst 479 ps), 3 at TT, one capacitance miss
+   * - ir
+     - 18.1% on VDD and 20.7% on VSS against 2%, worst at port 0's stores
+   * - power
+     - 298 mW, 288 mW of it in macros: the four slices at 43.9 mW each from
+       their own run, and the 16 stores
+   * - levels
+     - open: the slice's own run is OPEN
+   * - goals
+     - not measured: the bench did not run in this partial run
+   * - lvs
+     - 42 shorts, one of them joining VDD and VSS on M6 in the channel
+       between slices 2 and 3 (321.06, 218.59 um), where the GDS has M6 that
+       the database lacks, beside the narrowed M6 straps' vias
+
+Flat timing and clock figures across both levels
+------------------------------------------------
+
+``make flat-timing`` and ``make clock-tree`` linked the sign-off netlists of
+``top-final-1`` and ``slice-final-1`` and read each level's extracted SPEF, a
+slice's once for each instance (``runs/checks/flat_timing.txt``, with the
+worst paths, and ``runs/checks/clock_tree.txt``). Both fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold misses, of them across a slice boundary
+   * - func, SS
+     - -30.2 (94 endpoints, 16 across, worst across -14.2)
+     - -19.2
+     - 12, 0
+   * - func, FF
+     - +196.7
+     - -15.3
+     - 742, 679
+   * - shift, SS and FF
+     - met
+     - -19.2 and -15.3
+     - as in func
+
+At FF flat timing finds 742 hold misses, 679 of them on paths that cross a
+slice's boundary, where the top's own run with the slices' Liberty views saw
+165. The slices' fast views were written one corner a session, but from the
+slice's SDC with its ``set_driving_cell`` on the clock port, which the timing
+model counts into every arc; the top's hold repair therefore worked on views
+that are too optimistic. The views are to be written from an SDC without it.
+
+Clock insertion at SS spans 588 to 776 ps across both levels (skew 188 ps,
+the slices' registers at 620 to 626 ps on average against the top's 641 ps).
+The project's own clock check fails at TT with 133 ps at the input of a stray
+chain's first repeater (44 tree pins over 60 ps), although every register and
+SRAM clock pin is within the limit (35.8 ps in ``top-signoff-2``), since it
+holds every pin of the trees to the limit.

@@ -30,10 +30,16 @@ from `signoff` 1.6d.
 | Slice DRC, LVS | clean | DRC and LVS pass; router check: 3 M4 spacing markers | slice-signoff-1 |
 | Slice whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: rtl, routing, slack, electrical in `signoff/pending`; gatesim passes since the bench fix | slice-signoff-2, slice-gatesim-2 |
 | Slice scan flush, four-state reset check | pass | 4 chains of 1,643 flops flushed; 7 control outputs known after reset | slice-final-1, `checks/` |
-| Top placed slack at SS | within 50 ps of 1.0 ns | -2.1 ps on ideal clocks | top-place-2 |
-| Top clock tree | balanced to the slices' insertion delay | slices' registers 8 ps after the top's mean at SS; top skew 73 ps; clock slew 99 ps at SS on port 3's gated registers | top-cts-2 |
-| Top function and logic | sign-off checks pass | bench, gatesim, coverage, mutants, structure, crossings pass; equiv and rtl miss at the 4 stitched scan inputs of `u_slice0` | top-signoff-1 |
-| Top routing, GDS, timing, IR drop, DRC, LVS, flat timing | as the sign-off limits | not reached: the top is not routed; its whole sign-off run judged the clock-tree database | top-signoff-1 |
+| Top placed slack at SS | within 50 ps of 1.0 ns | -1.2 ps on ideal clocks | top-place-3 |
+| Top clock tree | balanced to the slices' insertion delay | slices' registers within 1 ps of the top's mean at SS; skew 115 ps at SS after the tree, 174 ps routed | top-cts-4, top-final-1 |
+| Top clock slew and port skew | slew at most 60 ps at TT; port skew at most 50 ps | slew 35.8 ps at TT; port skew 93.5 ps at SS, 55.5 ps at TT (emulator output registers) | top-signoff-2 |
+| Top function and logic | sign-off checks pass | equiv, rtl, gatesim, structure, crossings pass on the routed netlist | top-signoff-2 |
+| Top routing | no overflow, no marker | global route 1,030 overflow; 1,916 router markers, all over port 2's stores; 822 shorts, those markers' and the pin band's M2 rail against each slice | top-grt-4, top-route-3, top-signoff-2 |
+| Top setup and hold, extracted | no negative slack | setup -29.8 ps at SS (26 endpoints); hold -18.9 ps at SS, -9.2 ps at FF (165) | top-signoff-2 |
+| Flat timing across both levels | no negative slack | setup -30.2 ps and hold -19.2 ps at SS in functional mode; across a slice boundary -14.2 ps and +8.2 ps | top-signoff-2, `make flat-timing` |
+| Top static IR drop | at most 2% | 18.1% on VDD, 20.7% on VSS, worst at the egress stores | top-signoff-2 |
+| Top DRC, LVS | clean | LVS: 42 shorts (one VDD to VSS on M6); DRC: see `signoff/pending` | top-signoff-2-decks |
+| Top scan flush, four-state reset check | pass | 5 chains of 7,682, 7,681, 7,682, 7,681 and 91 flops flushed through the slices; 8 control outputs known after reset | top-final-1, `checks/` |
 | Slice size | 24,000 cells planned, NUM_CLASSES 8 to 32 | 37,883 cells at NUM_CLASSES 8 (50,419 at 16) | slice-signoff-1, synth-16 |
 | Top size (own logic) | 18,000 cells planned | 23,482 cells | synth-8 |
 | Starting utilization | 54% slice, 52% top | 53.9% slice, 51.9% top (strip less keep-out) | synth-8 |
@@ -66,33 +72,43 @@ Closed:
   branches at both levels, also run in CI.
 - The slice from RTL to GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, GDS), with
   a whole sign-off run on record (runs/flow_slice_signoff.rst).
-- The top placed with upright egress stores and its clock tree built: a balanced trunk to the four
-  slice pins, and one register group per slice fed from the trunk beside its pin
-  (runs/condor_ftu_cts.rst). A whole sign-off run judged the clock-tree database, and its function,
-  logic, crossing, placement and grid checks pass but for the stitched scan inputs
-  (runs/condor_ftu_signoff.rst).
-- The project's own checks in `checks/`, each seen to fail on a broken input: scan flush and
-  four-state reset check (pass on the routed slice), utilization, SLVT share, flat timing and the
-  clock-tree figures across both levels. `make signoff` rebuilds both levels and runs the sign-off
-  command and these checks.
+- The top from RTL to GDS (run top-final-1): upright egress stores, a power grid fed at its bumps,
+  a designed clock tree balanced to the slices' views with stray clock pins fed apart, global and
+  detailed routing, fill and a GDS with the slices' routed GDS merged (runs/condor_ftu_route.rst).
+  Its layout, logic and timing checks were run on the routed top, DRC and LVS in a run of their
+  own (runs/condor_ftu_signoff.rst). Equivalence and the RTL match now pass: the top's core chains
+  are stitched after the slices, so the slices' scan inputs stay as the RTL has them.
+- Flat timing and the clock-tree figures across both levels on the extracted netlists, the scan
+  flush through every chain of the top (through the four slices) and the top's four-state reset
+  check (`runs/checks/`).
+- The project's own checks in `checks/`, each seen to fail on a broken input. `make signoff`
+  rebuilds both levels and runs the sign-off command and these checks.
 
 Open:
 
-- The top's global and detailed routing, its GDS, a whole sign-off run on a routed top, flat timing
-  across both levels (the script is ready and needs the top's routed netlist and parasitics) and the
-  top's scan flush and reset check are not done. The strip check of the upright-store floorplan did
-  not finish, and the top's own global route was still removing overflow after 45 minutes.
-- The top's power grid lets the strip's top M2 rail touch the slices' obstructions (124 shorts), and
-  the four scan inputs of `u_slice0` that stitching feeds are not declared to sign-off.
+- The strip does not route cleanly. The strip check ends with 293 overflow (strip-10), the placed
+  top's global route with 1,030, and the detailed route leaves 1,916 markers, all over and beside
+  port 2's stores, where only M6 runs east and west over an upright store and the placer spreads
+  each port's egress logic across several slices' widths (runs/condor_ftu_place.rst). Review
+  finding R5's cover is therefore not met. The plan's remedy, taller and narrower slices for a
+  taller strip, and slice pins ordered by lane over their stores are untried.
+- The top's IR drop is 18.1% on VDD and 20.7% on VSS against 2%: the strip's M6 straps were cut to
+  0.16 um every 21.6 um to free M6 for routing, and the stores' grid reaches them only where they
+  cross. The narrowed straps' vias also short VDD to VSS in the GDS (LVS).
+- Top timing: setup -29.8 ps at SS, hold -18.9 ps at SS and -9.2 ps at FF, 364 slew misses at SS,
+  port skew 93.5 ps at the emulator output registers. The routed top has no timing repair.
+- The pin band's lowest M2 rail touches each slice's obstruction (the strip's rows now stop one
+  row short; the band's do not yet).
+- The top's whole sign-off run is not on record, since it was judged in two partial runs; the
+  top's figures are not in `runs/signoff.csv`.
 - Slice sign-off misses, each in `signoff/pending`: setup -26.5 ps at SS and hold -5.1 ps at FF,
   slew over Liberty's limit on 301 pins at SS, 3 M4 spacing markers where the floorplan stacks
   SRAMs without a gap, and 80 registers that synthesis renamed so that the rtl check cannot match
-  them. `flow/eco_timing.tcl` (timing repair on
-  the routed layout) is written but not in the make chain, since its detailed route re-routed the
-  whole block.
-- The top's gated egress registers of port 3 reach 98 ps of clock slew at SS after the tree.
-- The slice port budgets are the starting estimates in `constraints/flow_slice.sdc`; they are not
-  yet checked by flat timing.
+  them. The timing repair on the routed slice (`make eco-slice`) repairs slew, setup and hold, but
+  its detailed route re-routes the whole slice and twice stopped on a pin without access
+  (DRT-1231); it is not in the make chain.
+- The slice port budgets in `constraints/flow_slice.sdc` are the starting estimates; flat timing
+  now shows a worst path across a slice boundary of -14.2 ps setup at SS.
 - The slice bench's `cfg_` accesses and `rst_n` are driven from an initial block at the clock edge,
   a race in Verilator that no run has shown yet; the same race made a gate-level run fail.
 - The slice is 37,883 cells against the planned 24,000, even at the smallest accepted
