@@ -120,10 +120,11 @@ worst paths, and ``runs/checks/clock_tree.txt``). Both fail:
 
 At FF flat timing finds 742 hold misses, 679 of them on paths that cross a
 slice's boundary, where the top's own run with the slices' Liberty views saw
-165. The slices' fast views were written one corner a session, but from the
-slice's SDC with its ``set_driving_cell`` on the clock port, which the timing
-model counts into every arc; the top's hold repair therefore worked on views
-that are too optimistic. The views are to be written from an SDC without it.
+165. The cause is not yet found. The slices' views are written one corner a
+session and without port drivers, so neither of the known view faults applies.
+The top's tree and its hold repair worked on the slices' early views from
+global routing, and the routed slices' arrivals differ from them; the views'
+boundary arcs have not yet been compared with the flat paths.
 
 Clock insertion at SS spans 588 to 776 ps across both levels (skew 188 ps,
 the slices' registers at 620 to 626 ps on average against the top's 641 ps).
