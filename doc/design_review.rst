@@ -185,7 +185,9 @@ by their record in ``runs/``.
        the top at about 1%.
      - sign-off ``ir`` in ``runs/flow_slice_signoff.rst``: 0.34% in the slice
        fed over its M6 pins (``slice-signoff-1``); the top, fed at its bumps,
-       is not routed yet
+       18.1% on VDD and 20.7% on VSS (``top-signoff-2`` in
+       ``runs/condor_ftu_signoff.rst``), since its M6 straps were thinned for
+       routing. The split is not yet shown to hold at the top.
    * - R20
      - A clock gate closed during reset kept its registers from resetting.
      - minor

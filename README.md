@@ -99,6 +99,10 @@ Open:
   port skew 93.5 ps at the emulator output registers. The routed top has no timing repair.
 - The pin band's lowest M2 rail touches each slice's obstruction (the strip's rows now stop one
   row short; the band's do not yet).
+- Flat timing fails: setup -30.2 ps at SS and hold -15.3 ps at FF with 742 hold misses, 679 of
+  them across a slice boundary, where the top's own run on the slices' views saw 165; the cause is
+  not yet found. The project's clock check fails at TT (133 ps at a stray chain's first repeater),
+  although every register and SRAM clock pin is within 60 ps.
 - The top's whole sign-off run is not on record, since it was judged in two partial runs; the
   top's figures are not in `runs/signoff.csv`.
 - Slice sign-off misses, each in `signoff/pending`: setup -26.5 ps at SS and hold -5.1 ps at FF,
