@@ -438,3 +438,25 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 1,916 (router)
      - 103,011
      - condor_ftu_route.rst
+   * - top-signoff-2
+     - top
+     - 2c31d98, a2709e0
+     - layout, logic and timing checks on top-final-1 (partial, FAIL)
+     - -29.8 (SS)
+     - -244.2
+     - -18.9 (SS), -9.2 (FF)
+     - -
+     - 1,950 rule markers
+     - 103,011
+     - condor_ftu_signoff.rst
+   * - top-signoff-2-decks
+     - top
+     - 2c31d98, a2709e0
+     - DRC and LVS on top-final-1
+     - -
+     - -
+     - -
+     - -
+     - LVS 42 shorts
+     - -
+     - condor_ftu_signoff.rst

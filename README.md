@@ -12,10 +12,16 @@ The design is built in ASAP7 at 1.0 GHz.
 The picture shows the routed `flow_slice` (run slice-final-1): the four flow-table SRAMs in two
 columns, the stats SRAM at the south-east corner and the logic between them.
 
+![condor_ftu routed](runs/pictures/condor_ftu_final.png)
+
+The routed top (run top-final-1): the four slices in a row over the strip, which holds the
+sixteen egress stores under their slices, the top's logic and the PLL keep-out at the south-east
+corner.
+
 ## Targets and measured figures
 
 Figures from the RTL of commit 2c31d98 (frozen) and the flow of the commit that each run in
-[runs/runs.rst](runs/runs.rst) names. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and
+[runs/runs.rst](runs/runs.rst) names, up to commit a2709e0 for the routed top. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and
 the fast corner (FF) for hold, with 5% OCV and 30 ps of setup uncertainty. Sign-off figures are
 from `signoff` 1.6d.
 
