@@ -89,6 +89,11 @@ coverage and mutant checks were not repeated; the RTL is that of
      - 42 shorts, one of them joining VDD and VSS on M6 in the channel
        between slices 2 and 3 (321.06, 218.59 um), where the GDS has M6 that
        the database lacks, beside the narrowed M6 straps' vias
+   * - drc
+     - 10 rules broken on 241 of the die's 1,204 windows (61 minutes): 970
+       'M6 may not bend' along the thinned M6 power straps, and the router's
+       spacing markers over port 2's stores (M6.S.2 92, V5 spacing 166, M5.S.2
+       44, M4.S.2 26, V6 spacing 25, V4 spacing 7 and five more)
 
 Flat timing and clock figures across both levels
 ------------------------------------------------

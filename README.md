@@ -44,7 +44,7 @@ from `signoff` 1.6d.
 | Top setup and hold, extracted | no negative slack | setup -29.8 ps at SS (26 endpoints); hold -18.9 ps at SS, -9.2 ps at FF (165) | top-signoff-2 |
 | Flat timing across both levels | no negative slack | setup -30.2 ps and hold -19.2 ps at SS in functional mode; across a slice boundary -14.2 ps and +8.2 ps | top-signoff-2, `make flat-timing` |
 | Top static IR drop | at most 2% | 18.1% on VDD, 20.7% on VSS, worst at the egress stores | top-signoff-2 |
-| Top DRC, LVS | clean | LVS: 42 shorts (one VDD to VSS on M6); DRC: see `signoff/pending` | top-signoff-2-decks |
+| Top DRC, LVS | clean | LVS: 42 shorts (one VDD to VSS on M6); DRC: 10 rules broken, 970 'M6 may not bend' along the thinned M6 straps and the router's markers over port 2's stores | top-signoff-2-decks |
 | Top scan flush, four-state reset check | pass | 5 chains of 7,682, 7,681, 7,682, 7,681 and 91 flops flushed through the slices; 8 control outputs known after reset | top-final-1, `checks/` |
 | Slice size | 24,000 cells planned, NUM_CLASSES 8 to 32 | 37,883 cells at NUM_CLASSES 8 (50,419 at 16) | slice-signoff-1, synth-16 |
 | Top size (own logic) | 18,000 cells planned | 23,482 cells | synth-8 |
@@ -100,7 +100,8 @@ Open:
   taller strip, and slice pins ordered by lane over their stores are untried.
 - The top's IR drop is 18.1% on VDD and 20.7% on VSS against 2%: the strip's M6 straps were cut to
   0.16 um every 21.6 um to free M6 for routing, and the stores' grid reaches them only where they
-  cross. The narrowed straps' vias also short VDD to VSS in the GDS (LVS).
+  cross. The narrowed straps also short VDD to VSS in the GDS (LVS) and break 'M6 may not bend'
+  970 times (DRC).
 - Top timing: setup -29.8 ps at SS, hold -18.9 ps at SS and -9.2 ps at FF, 364 slew misses at SS,
   port skew 93.5 ps at the emulator output registers. The routed top has no timing repair.
 - The pin band's lowest M2 rail touches each slice's obstruction (the strip's rows now stop one
