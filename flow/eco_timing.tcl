@@ -34,7 +34,22 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin 10 -skip_buffer_removal
+
+# Legalize only new and resized cells
+# Held in place, the unchanged cells keep their wires, so that the router has fewer nets to route again.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [lindex [dict get $cells $name] 1] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
 detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 global_connect
 
 # Take up the wires of nets whose pins changed or whose cells moved or changed
@@ -71,7 +86,7 @@ global_route -end_incremental
 for {set attempt 1} {1} {incr attempt} {
     utl::redirectStringBegin
     set failed [catch {detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -drc_report_iter_step 5 \
-        -droute_end_iter 64 -verbose 1} message]
+        -droute_end_iter [expr {$level eq "flow_slice" ? 64 : 5}] -verbose 1} message]
     set log [utl::redirectStringEnd]
     puts -nonewline $log
     if {!$failed} break
