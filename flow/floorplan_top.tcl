@@ -43,7 +43,7 @@ set strip_top [expr {$margin + $strip_height}]
 set keepout [list [expr {$die_width - $keepout_width}] 0 $die_width $keepout_height]
 
 # Keep rows only in the strip and in a thin band above the slices for the MAC port buffers, none in the PLL keep-out
-# The strip's rows stop one row short of the slices, since the rail on the last row's edge touched their obstructions.
+# Both stop one row short of the slices, since the rail on a row's edge touched their obstructions.
 set rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -58,7 +58,7 @@ set band_start [ord::microns_to_dbu [expr {$die_height - $margin - $port_rows}]]
 set core_end [ord::microns_to_dbu [expr {$margin + $core_width}]]
 foreach entry $rows {
     lassign $entry name site x y top orient
-    if {$top > $strip_end - ($top - $y) && $y < $band_start} continue
+    if {$top > $strip_end - ($top - $y) && $y < $band_start + ($top - $y)} continue
     set end [expr {$y < $keepout_top ? $keepout_left : $core_end}]
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL [expr {($end - $x) / $site_width}] $site_width
 }

@@ -9,17 +9,24 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Lay rails and M5 and M6 straps in the strip, and M7 to M9 straps over the whole die
-# The slices own M1 to M6, so only M7 and above cross them. M8 and M9 carry power only, and the
-# M9 straps are the supply pins. The cut pitches keep the stacked vias within the deck's spacing.
-# M6 is the only east-west layer over an upright store, so its straps are narrow and 21.6 um apart.
+# The slices own M1 to M6, so only M7 and above cross them. M8 and M9 carry power only, so their
+# straps are as wide as the layer allows, and the M9 straps are the supply pins. M6 is the only
+# east-west layer over an upright store, so its straps are 10.8 um apart. M6 straps narrower than a
+# via array's enclosure bend where the vias land, which the deck forbids.
+# The cut pitches keep the stacked vias within the deck's spacing.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 21.6 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 20.0 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 10.0 -offset 1.8
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 10.0 -offset 1.8
+
+# Give the port buffer rows an M6 pair of their own, since the strip's straps stop below the slices
+set core [[ord::get_db_block] getCoreArea]
+set band_offset [expr {[um [expr {[$core yMax] - [$core yMin]}]] - 0.75}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset $band_offset -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -33,7 +40,7 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Cross the upright stores' M4 rails with M5 straps, and reach the turned stores' rails from M6
 define_pdn_grid -name stores_upright -macro -cells fakeregfile_128x64 -orient {R0 R180 MX MY} -halo {2 2 2 2} -grid_over_boundary
-add_pdn_stripe -grid stores_upright -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid stores_upright -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5
 add_pdn_connect -grid stores_upright -layers {M4 M5}
 add_pdn_connect -grid stores_upright -layers {M5 M6}
 define_pdn_grid -name stores_turned -macro -cells fakeregfile_128x64 -orient {R90 R270 MXR90 MYR90} -halo {2 2 2 2}
