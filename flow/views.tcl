@@ -5,34 +5,30 @@ if {[llength $corners] != 1} {
     error "views: write one corner a session, not $corners"
 }
 
-# Views of the final layout, or early ones from global routing, on which the top builds its tree
-# The top's tree and routing need not wait for the slice's detailed routing. Its sign-off reads the
-# final views.
+# Views of the final layout, or of the routed one before its timing repair, on which the top builds its tree
+# The repair leaves the slice's clock tree as it is, so the top's tree and routing need not wait for it.
+# The top's sign-off reads the final views.
 set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
-set views [expr {$stage eq "grt" ? "$out/views_grt" : "$out/views"}]
+set views [expr {$stage eq "route" ? "$out/views_route" : "$out/views"}]
 file mkdir $views
 
 # Open the layout in this session's corner alone
 # With several corners loaded, every view would get the slow corner's clock-to-output and hide hold at the top.
-load_checkpoint [expr {$stage eq "grt" ? "5_1_grt.odb" : "6_final.odb"}]
+load_checkpoint [expr {$stage eq "route" ? "5_2_route.odb" : "6_final.odb"}]
 set_clock_wires
 set ::clock_tree_built 1
 
 # Read the constraints without port drivers, which the model would count into every arc
 set sdc_mode view
 read_constraints
-if {$stage eq "grt"} {
-    estimate_parasitics -global_routing
-} else {
-    read_spef $out/6_final.spef
-}
+read_spef [expr {$stage eq "route" ? "$out/5_2_route.spef" : "$out/6_final.spef"}]
 
 # Write the timing view of this corner
 write_timing_model -library_name flow_slice_$corners -cell_name flow_slice $views/flow_slice_$corners.lib
 puts "views: flow_slice $corners timing view written"
 
 # Write the outline, the netlist and the parasitics once, from the slow corner's session
-if {$corners eq "slow" && $stage eq "grt"} {
+if {$corners eq "slow" && $stage eq "route"} {
     write_abstract_lef -bloat_occupied_layers $views/flow_slice.lef
 } elseif {$corners eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/flow_slice.lef

@@ -6,7 +6,7 @@ BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl constraints/flow_slice.sdc
 TOP_BACKEND_COMMON := $(FLOW_COMMON) flow/backend.tcl flow/top_layers.tcl constraints/condor_ftu.sdc
 SLICE_VIEW_DIR := $(SLICE_BUILD)/views
 SLICE_FINAL_VIEWS := $(foreach corner,slow typical fast,$(SLICE_VIEW_DIR)/flow_slice_$(corner).lib)
-SLICE_EARLY_DIR := $(SLICE_BUILD)/views_grt
+SLICE_EARLY_DIR := $(SLICE_BUILD)/views_route
 SLICE_EARLY_VIEWS := $(foreach corner,slow typical fast,$(SLICE_EARLY_DIR)/flow_slice_$(corner).lib)
 VIEW_CORNERS := slow typical fast
 
@@ -64,18 +64,18 @@ $(SLICE_BUILD)/views/flow_slice_%.lib: $(SLICE_BUILD)/6_final.gds flow/views.tcl
 	    openroad -exit -no_init -threads $(BACKEND_THREADS) flow/views.tcl 2>&1 \
 	    | tee $(SLICE_BUILD)/logs/views_$*.log | { grep -E '^(views|Error|\[ERROR)' || true; }
 
-# Early views from global routing, on which the top builds its tree and routes
-$(SLICE_EARLY_DIR)/flow_slice_%.lib: $(SLICE_BUILD)/5_1_grt.odb flow/views.tcl $(BACKEND_COMMON)
+# Views of the routed slice before its timing repair, on which the top builds its tree and routes
+$(SLICE_EARLY_DIR)/flow_slice_%.lib: $(SLICE_BUILD)/5_2_route.odb flow/views.tcl $(BACKEND_COMMON)
 	@mkdir -p $(SLICE_EARLY_DIR)
-	@echo "flow: flow_slice early views, $* corner"
-	set -o pipefail; LEVEL=flow_slice THREADS=$(BACKEND_THREADS) CORNERS=$* VIEW_STAGE=grt \
+	@echo "flow: flow_slice routed views, $* corner"
+	set -o pipefail; LEVEL=flow_slice THREADS=$(BACKEND_THREADS) CORNERS=$* VIEW_STAGE=route \
 	    openroad -exit -no_init -threads $(BACKEND_THREADS) flow/views.tcl 2>&1 \
-	    | tee $(SLICE_BUILD)/logs/views_grt_$*.log | { grep -E '^(views|Error|\[ERROR)' || true; }
+	    | tee $(SLICE_BUILD)/logs/views_route_$*.log | { grep -E '^(views|Error|\[ERROR)' || true; }
 
 # The slow corner's session writes the LEF, netlist, SPEF and GDS copies
 $(SLICE_BUILD)/views/flow_slice.lef $(SLICE_BUILD)/views/flow_slice.gds: $(SLICE_BUILD)/views/flow_slice_slow.lib ;
 
-# The top's tree and routing on the slice's early views, its fill, GDS and reports on the final ones
+# The top's tree and routing on the routed slice's views, its fill, GDS and reports on the final ones
 .PHONY: early-views-slice cts-top groute-top route-top final-top backend-top
 
 early-views-slice: $(SLICE_EARLY_VIEWS)
