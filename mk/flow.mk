@@ -107,5 +107,3 @@ $(TOP_BUILD)/reports/strip_route.rpt: $(TOP_BUILD)/2_3_pdn.odb flow/strip_route.
 flow-clean:
 	rm -rf $(FLOW_BUILD)
 
-# Place the top only once the strip has routed
-$(TOP_BUILD)/3_1_gplace.odb: $(TOP_BUILD)/reports/strip_route.rpt

@@ -57,4 +57,4 @@ signoff-top: build/flow/condor_ftu/6_final.gds
 	signoff run $(SIGNOFF_TOP)
 
 # The project's own checks across both levels
-own-checks: flat-timing clock-tree utilization slvt-share scan-flush-slice scan-flush-top xcheck-slice xcheck-top
+own-checks: strip-top flat-timing clock-tree utilization slvt-share scan-flush-slice scan-flush-top xcheck-slice xcheck-top
