@@ -73,11 +73,12 @@ every corner, since the kit has one set of extraction rules. ``make
 views-slice`` builds the slice's set in ``build/flow/flow_slice/views/`` from a
 clean checkout.
 
-The slice also writes early views from its global route
-(``build/flow/flow_slice/views_grt/``), on which the top builds its clock tree
-and routes, so that the top need not wait for the slice's detailed routing. The
-top's fill, GDS and sign-off use the final views, and one set serves all four
-instances. The clock tree paths in the slice's Liberty give its insertion
+The slice also writes views of its routed layout before the timing repair
+(``build/flow/flow_slice/views_route/``), on which the top builds its clock
+tree and routes, so that the top need not wait for the repair. The repair
+leaves the slice's clock tree as it is, so these views give the final clock
+insertion delay. The top's fill, GDS and sign-off use the final views, and one
+set serves all four instances. The clock tree paths in the slice's Liberty give its insertion
 delay, to which the top's register groups are balanced. To time the two levels flat,
 link the top's final netlist with the slice's, read the top's SPEF, and read
 the slice's SPEF once for each instance with ``-path u_slice0`` to
