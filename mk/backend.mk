@@ -16,7 +16,7 @@ define backend_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	@echo "flow: $(1) $(notdir $(basename $(2)))"
 	set -o pipefail; start=$$(date +%s); \
-	LEVEL=$(1) THREADS=$(BACKEND_THREADS) CORNERS="$(BACKEND_CORNERS)" SLICE_VIEWS=$(if $(3),$(3),$(SLICE_VIEW_DIR)) ROUTED_STAGE=$(ROUTED_STAGE) \
+	LEVEL=$(1) THREADS=$(BACKEND_THREADS) CORNERS="$(BACKEND_CORNERS)" SLICE_VIEWS=$(if $(3),$(3),$(SLICE_VIEW_DIR)) ROUTED_STAGE=$(if $(filter flow_slice,$(1)),$(SLICE_ROUTED_STAGE),$(TOP_ROUTED_STAGE)) \
 	QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -gui -threads $(BACKEND_THREADS) $(2) 2>&1 \
 	    | tee $(FLOW_BUILD)/$(1)/logs/$(notdir $(basename $(2))).log \
@@ -34,11 +34,10 @@ final-slice: $(SLICE_BUILD)/6_final.gds
 views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE_BUILD)/views/flow_slice_$(corner).lib)
 backend-slice: final-slice views-slice
 
-# Clock tree, global and detailed routing, fill and GDS
-# The timing repair on the routed slice (eco-slice) is not yet in the chain: its detailed route
-# re-routes the whole slice and has stopped on a pin without access (runs/flow_slice_route.rst).
-# With ROUTED_STAGE=5_3_eco the finish stage starts from its result.
-ROUTED_STAGE ?= 5_2_route
+# Clock tree, global and detailed routing, timing repair on the routed layout, fill and GDS
+# Each level's finish stage starts from the stage named here.
+SLICE_ROUTED_STAGE ?= 5_3_eco
+TOP_ROUTED_STAGE ?= 5_3_eco
 $(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/3_4_place.odb flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/cts.tcl)
 
@@ -51,7 +50,7 @@ $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/detail_route.tcl $
 $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_2_route.odb flow/eco_timing.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/eco_timing.tcl)
 
-$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/5_2_route.odb flow/finish.tcl flow/tidy.tcl $(BACKEND_COMMON)
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/$(SLICE_ROUTED_STAGE).odb flow/finish.tcl flow/tidy.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/finish.tcl)
 
 $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_BUILD)/6_final.v: $(SLICE_BUILD)/6_final.gds ;
@@ -76,13 +75,14 @@ $(SLICE_EARLY_DIR)/flow_slice_%.lib: $(SLICE_BUILD)/5_2_route.odb flow/views.tcl
 $(SLICE_BUILD)/views/flow_slice.lef $(SLICE_BUILD)/views/flow_slice.gds: $(SLICE_BUILD)/views/flow_slice_slow.lib ;
 
 # The top's tree and routing on the routed slice's views, its fill, GDS and reports on the final ones
-.PHONY: early-views-slice cts-top groute-top route-top final-top backend-top
+.PHONY: early-views-slice cts-top groute-top route-top eco-top final-top backend-top
 
 early-views-slice: $(SLICE_EARLY_VIEWS)
 
 cts-top: $(TOP_BUILD)/4_1_cts.odb
 groute-top: $(TOP_BUILD)/5_1_grt.odb
 route-top: $(TOP_BUILD)/5_2_route.odb
+eco-top: $(TOP_BUILD)/5_3_eco.odb
 final-top backend-top: $(TOP_BUILD)/6_final.gds
 
 $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_4_place.odb flow/cts_top.tcl flow/clock_tree.tcl $(TOP_BACKEND_COMMON) $(SLICE_EARLY_VIEWS)
@@ -97,7 +97,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/detail_route.tcl $(TOP
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/eco_timing.tcl $(TOP_BACKEND_COMMON) $(SLICE_EARLY_VIEWS)
 	$(call backend_stage,condor_ftu,flow/eco_timing.tcl,$(SLICE_EARLY_DIR))
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/5_2_route.odb flow/finish.tcl flow/tidy.tcl $(SLICE_FINAL_VIEWS) $(SLICE_VIEW_DIR)/flow_slice.gds $(TOP_BACKEND_COMMON)
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/$(TOP_ROUTED_STAGE).odb flow/finish.tcl flow/tidy.tcl $(SLICE_FINAL_VIEWS) $(SLICE_VIEW_DIR)/flow_slice.gds $(TOP_BACKEND_COMMON)
 	$(call backend_stage,condor_ftu,flow/finish.tcl)
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.gds ;
