@@ -1016,16 +1016,22 @@ the top is placed.
 
 The margin is thin at the estimates. If the strip's global route overflows,
 make the slices taller than their east column needs, and so narrower. The die
-narrows and the strip grows for the same top area: 21.6 um more slice height
-gives a strip of 38.88 um, with 5.3 um of rows beside an egress SRAM. Redo
-these figures from the first synthesis.
+narrows and the strip grows for the same top area. From the first synthesis,
+21.6 um more slice height (a core of 88.344 x 250.56 um) narrows the die to
+394.4 um and gives a strip of 40.5 um, with 6.9 um of rows beside an egress
+SRAM instead of 3.66 um. Port 3's four SRAMs and their gaps (46.4 um) then
+still fit west of the keep-out, which leaves 49.8 um of slice 3.
 
 The upright-store floorplan at the frozen outline overflows. With the top's M6
 straps reduced to 0.16 um every 21.6 um and no M6 kept back for the detailed
 router, the strip check still ends with 293 overflow over port 2's SRAMs, and
 the placed top's global route with 1,030 (runs/condor_ftu_place.rst,
 runs/condor_ftu_route.rst). The placer spreads each port's egress logic well
-beyond its own slice, so local wires cross the SRAM columns too.
+beyond its own slice, so local wires cross the SRAM columns too. The denser
+grid that the top's IR drop needs leaves the strip check at 297
+(runs/condor_ftu_grid.rst). The strip check therefore runs among the project's
+own checks and does not hold back the top's placement, and the taller slices
+above are the remedy left to try.
 
 Routing layers
 --------------
@@ -1128,11 +1134,20 @@ Power grid and IR drop
 
 A slice has M1 and M2 rails, M5 and M6 straps and a macro grid that joins the
 SRAMs' M4 supply pins to M5. Its supply pins are its M6 straps. The top has the
-same rails and M5 straps in the strip and the pin band, M6 straps of 0.16 um
-every 21.6 um to leave M6 free for the east-west wiring, and M7, M8 and M9
-straps over the whole die, joining each slice on its M6 pins. The top is fed
-at supply bumps on a 40 um grid for each rail, each given to sign-off as source
-points spread over its pad on M9.
+same rails in the strip and the pin band, M5 straps of 0.216 um every 5.4 um,
+M6 straps of 0.288 um every 10.8 um with one more pair over the pin band, and
+M7, M8 and M9 straps over the whole die, joining each slice on its M6 pins. M7
+repeats every 5.4 um, and M8 and M9, which carry no signals, are 2 um wide
+every 10 um. Over each egress store, M5 straps every 1.35 um join its M4 supply
+rails to the M6 straps. The top is fed at supply bumps on a 40 um grid for
+each rail, each given to sign-off as source points spread over its pad on M9.
+
+The slices' 176 mW passes through the top's M7 to M9, so those layers set most
+of the strip's drop. With the first grid (M8 and M9 of 1.6 um every 20 um, M6
+of 0.16 um every 21.6 um, the stores' M5 every 2.7 um) sign-off read 18.1% at
+the stores, which reached the grid through two M5 straps and one M6 crossing
+each. The M6 straps are spaced as widely as the drop allows, since M6 is the
+only east-west layer over an upright store.
 
 The static drop budget of 3% per rail is split into 1% for a slice and 2% for
 the top, since the drops of the two levels add. The macro powers are 3 mW for
