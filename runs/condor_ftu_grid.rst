@@ -80,8 +80,15 @@ spots left are the stores, the clock trunk's rows and the cells around the
 emulator pins. The
 chosen grid keeps M6 at half the density of the original grid, since M6 is the
 only east-west layer over an upright store. Its estimate also showed the port
-buffer rows above the slices at 4.4% on VSS, since no M6 strap reached them;
-the grid now lays one M6 pair over those rows.
+buffer rows above the slices at 4.4% on VSS, since no M6 strap reaches them
+(sign-off read 6.0% there on the first grid).
+
+An M6 pair over those rows was tried in run ``top-grt-5`` (flow of commit
+c2421e8, on ``top-cts-5``), and the first pass of the top's global route ended
+with 2,254 overflow against 1,030 in ``top-grt-4``: 943 of it in the port
+buffer rows, where the pair took most of M6 and the rows, one fewer than before,
+crowd M2 and M4. The run was stopped there, the pair was taken out, and the
+rows' VSS drop stays open.
 
 M6 straps 0.16 um wide were the cause of the 970 'M6 may not bend' markers of
 ``top-signoff-2-decks``: the M5 to M6 via arrays' enclosures are wider than the
