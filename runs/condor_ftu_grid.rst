@@ -86,8 +86,8 @@ buffer rows above the slices at 4.4% on VSS, since no M6 strap reaches them
 An M6 pair over those rows was tried in run ``top-grt-5`` (flow of commit
 c2421e8, on ``top-cts-5``), and the first pass of the top's global route ended
 with 2,254 overflow against 1,030 in ``top-grt-4``: 943 of it in the port
-buffer rows, where the pair took most of M6 and the rows, one fewer than before,
-crowd M2 and M4. The run was stopped there, the pair was taken out, and the
+buffer rows, where the pair took most of M6 (the rows' share of the rest was
+not broken down by layer). The run was stopped there, the pair was taken out, and the
 rows' VSS drop stays open.
 
 M6 straps 0.16 um wide were the cause of the 970 'M6 may not bend' markers of
