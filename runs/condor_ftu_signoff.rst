@@ -137,3 +137,22 @@ The project's own clock check fails at TT with 133 ps at the input of a stray
 chain's first repeater (44 tree pins over 60 ps), although every register and
 SRAM clock pin is within the limit (35.8 ps in ``top-signoff-2``), since it
 holds every pin of the trees to the limit.
+
+Run top-signoff-3, whole
+------------------------
+
+``signoff run signoff/condor_ftu.toml -j 6 --record`` (signoff 1.6d, commit
+29e85de) judged ``top-final-1`` in one whole run, its own ``--out``, in 110
+minutes, most of them in DRC. It wrote the top's figures to
+``runs/signoff.csv`` for the first time:
+
+.. code-block:: text
+
+   SIGNOFF FAIL condor_ftu (not signed off): 21 passed; failed: record; open: routing, ir, drc, lvs,
+   slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure equals that of ``top-signoff-2`` and ``top-signoff-2-decks``, and
+every miss stands under its pending row. The one failure is the pending row
+for the record itself, which this run made stale (``nothing fails under the
+pending row condor_ftu:record:*``); the row was then removed. With it gone the
+run would have read OPEN.

@@ -460,3 +460,14 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - LVS 42 shorts
      - -
      - condor_ftu_signoff.rst
+   * - top-signoff-3
+     - top
+     - 2c31d98, 29e85de
+     - whole sign-off of top-final-1, recorded (FAIL on the stale record row only)
+     - -29.8 (SS)
+     - -244.2
+     - -18.9 (SS), -9.2 (FF)
+     - -
+     - 1,950 rule markers, LVS 42 shorts
+     - 103,011
+     - condor_ftu_signoff.rst
