@@ -142,8 +142,8 @@ Run top-signoff-3, whole
 ------------------------
 
 ``signoff run signoff/condor_ftu.toml -j 6 --record`` (signoff 1.6d, commit
-29e85de) judged ``top-final-1`` in one whole run, its own ``--out``, in 110
-minutes, most of them in DRC. It wrote the top's figures to
+29e85de) judged ``top-final-1`` in one whole run, its own ``--out``, in 71
+minutes, 70 of them in DRC. It wrote the top's figures to
 ``runs/signoff.csv`` for the first time:
 
 .. code-block:: text
