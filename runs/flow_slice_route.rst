@@ -104,3 +104,50 @@ printed, and the database keeps them:
 
 The name is now used as printed. The repair stays out of the make chain, and
 the slice's sign-off figures remain those of the routed layout without it.
+
+Run slice-eco-4
+---------------
+
+``make eco-slice`` with 5 threads (flow of commit 130978c) repeated the
+repair, now with every cell that the repair left unchanged held in place
+(LOCKED) while the new and resized cells were legalized, and then set back to
+PLACED. Half as many nets lost their wires:
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 217 buffers in 182 nets.
+   [INFO RSZ-0046] Found 242 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 275 hold buffers.
+   eco: 1090 nets to route again
+   5_3_eco: 3 routing markers left
+   5_3_eco: slow setup 6.3 tns 0.0 hold 19.5 hold_tns 0.0; fast setup 243.3 tns 0.0 hold 5.1 hold_tns 0.0; cells 47367, ...; 6588 s
+
+The router's first pass still covered the whole slice (25 minutes, 5,301
+markers), and its later passes brought the markers down to the three M4
+spacing markers between stacked SRAMs that the routed slice already had. No
+pin lost its access point this time. The run took 110 minutes.
+
+.. list-table:: The flow's own figures, extracted wires
+   :header-rows: 1
+
+   * - Figure
+     - slice-route-1 (5_2_route)
+     - slice-eco-4 (5_3_eco)
+   * - Setup WNS at SS
+     - -26.5 ps (TNS -107.6 ps)
+     - +6.3 ps
+   * - Hold WNS at FF
+     - -5.1 ps
+     - +5.1 ps
+   * - Clock skew at SS
+     - 61 ps
+     - 58 ps
+   * - Cells
+     - 46,875
+     - 47,367
+   * - Router markers
+     - 3
+     - 3
+
+The repair is now part of the make chain: each level's finish stage starts from
+``5_3_eco``.
