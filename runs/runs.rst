@@ -471,3 +471,58 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 1,950 rule markers, LVS 42 shorts
      - 103,011
      - condor_ftu_signoff.rst
+   * - slice-eco-4
+     - slice
+     - 2c31d98, 130978c
+     - timing repair on the routed slice, cells held in place
+     - +6.3 (SS)
+     - 0.0
+     - 19.5 (SS), 5.1 (FF)
+     - -
+     - 3
+     - 13,234
+     - flow_slice_route.rst
+   * - strip-11
+     - top
+     - 2c31d98, 35537e7
+     - strip check on the new grid, FAIL
+     - -
+     - -
+     - -
+     - 297
+     - -
+     - -
+     - condor_ftu_grid.rst
+   * - top-place-4
+     - top
+     - 2c31d98, c2421e8
+     - placement on the new grid with an M6 pair over the port buffer rows
+     - -6.7 (SS)
+     - -7.2
+     - 19.7 (SS)
+     - -
+     - -
+     - -
+     - condor_ftu_grid.rst
+   * - top-cts-5
+     - top
+     - 2c31d98, c2421e8
+     - clock tree and repair on top-place-4
+     - -17.5 (SS)
+     - -34.7
+     - -31.3 (SS), -22.4 (FF)
+     - -
+     - -
+     - -
+     - condor_ftu_grid.rst
+   * - top-grt-5
+     - top
+     - 2c31d98, c2421e8
+     - global route, stopped after its first pass
+     - -
+     - -
+     - -
+     - 2,254 (943 in the port buffer rows)
+     - -
+     - -
+     - condor_ftu_grid.rst
