@@ -37,13 +37,15 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 set_layers
 
+# Stand the slices one row below the port buffer rows, and end the strip's rows one row below the slices
+# A rail on a row's edge at a slice's edge touched the slice's obstructions.
 set x0 $margin
 set y0 $margin
-set strip_top [expr {$margin + $strip_height}]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set strip_top [expr {$margin + $strip_height - $row_height}]
 set keepout [list [expr {$die_width - $keepout_width}] 0 $die_width $keepout_height]
 
 # Keep rows only in the strip and in a thin band above the slices for the MAC port buffers, none in the PLL keep-out
-# Both stop one row short of the slices, since the rail on a row's edge touched their obstructions.
 set rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -58,13 +60,13 @@ set band_start [ord::microns_to_dbu [expr {$die_height - $margin - $port_rows}]]
 set core_end [ord::microns_to_dbu [expr {$margin + $core_width}]]
 foreach entry $rows {
     lassign $entry name site x y top orient
-    if {$top > $strip_end - ($top - $y) && $y < $band_start + ($top - $y)} continue
+    if {$top > $strip_end - ($top - $y) && $y < $band_start} continue
     set end [expr {$y < $keepout_top ? $keepout_left : $core_end}]
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL [expr {($end - $x) / $site_width}] $site_width
 }
 
 # Stand the slices in a row against the north edge, port 0 at the west
-set slice_y [expr {$die_height - $margin - $port_rows - $slice_height}]
+set slice_y [expr {$die_height - $margin - $port_rows - $row_height - $slice_height}]
 set index 0
 foreach slice $slices {
     set slice_x [expr {$x0 + $index * ($slice_width + $channel)}]
@@ -91,7 +93,7 @@ for {set port 0} {$port < 4} {incr port} {
         error "floorplan: port $port has [llength $lanes] stores"
     }
     set left [expr {[dict get $slice_left $port] + $slice_margin}]
-    set y [expr {$y0 + ($strip_height - $store_height) / 2}]
+    set y [expr {$y0 + ($strip_top - $y0 - $store_height) / 2}]
     set first [expr {$left + $block_gap}]
     set second [expr {$first + 2 * $store_width + $pair_gap}]
     foreach inst $lanes x [list $first [expr {$first + $store_width}] $second [expr {$second + $store_width}]] orient {R0 MY R0 MY} {
@@ -157,7 +159,7 @@ tapcell -distance 25 -tapcell_master $tap -endcap_master $tap -halo_width_x 2 -h
 
 lassign [netlist_area] cell_area macro_area
 set store_area [expr {16 * $store_width * $store_height}]
-set strip_area [expr {$core_width * $strip_height - ($keepout_width - $margin) * ($keepout_height - $margin)}]
-puts [format "flow: strip %.3f x %.2f um, utilization %.1f%% of the strip less the keep-out" $core_width $strip_height [expr {100.0 * ($cell_area + $store_area) / $strip_area}]]
+set strip_area [expr {$core_width * ($strip_top - $y0) - ($keepout_width - $margin) * ($keepout_height - $margin)}]
+puts [format "flow: strip %.3f x %.2f um, utilization %.1f%% of the strip less the keep-out" $core_width [expr {$strip_top - $y0}] [expr {100.0 * ($cell_area + $store_area) / $strip_area}]]
 report_design_area
 write_db $out/2_1_floorplan.odb

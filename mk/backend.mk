@@ -37,7 +37,7 @@ backend-slice: final-slice views-slice
 # Clock tree, global and detailed routing, timing repair on the routed layout, fill and GDS
 # Each level's finish stage starts from the stage named here.
 SLICE_ROUTED_STAGE ?= 5_3_eco
-TOP_ROUTED_STAGE ?= 5_3_eco
+TOP_ROUTED_STAGE ?= 5_2_route
 $(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/3_4_place.odb flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/cts.tcl)
 
