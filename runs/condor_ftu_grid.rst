@@ -87,8 +87,28 @@ An M6 pair over those rows was tried in run ``top-grt-5`` (flow of commit
 c2421e8, on ``top-cts-5``), and the first pass of the top's global route ended
 with 2,254 overflow against 1,030 in ``top-grt-4``: 943 of it in the port
 buffer rows, where the pair took most of M6 (the rows' share of the rest was
-not broken down by layer). The run was stopped there, the pair was taken out, and the
-rows' VSS drop stays open.
+not broken down by layer). The run was stopped there and the pair was taken out.
+
+Run ``top-grt-6`` (commit ecb0177, the grid without the pair, on ``top-cts-6``,
+whose clock figures equal ``top-cts-5``'s) still ended its first pass with
+2,193 overflow, 943 of it again in the port buffer rows and 394 just below
+them:
+
+.. code-block:: text
+
+   M2              532236        136608           25.67%             4 /  0 / 692
+   M3              597758        119911           20.06%             0 /  3 / 213
+   M4              473972        126278           26.64%             3 /  0 / 536
+   M6              565680        175830           31.08%             3 /  0 / 706
+   Total          2966103        608379           20.51%            10 /  6 / 2193
+
+``top-grt-4`` had left 54 on M2 and 7 on M3. The other change in those rows
+was the floorplan's: to keep their lowest M2 rail off the slices' obstructions,
+the rows had lost their lowest row, so that 1,164 port buffers and 486 hold
+buffers stood in three rows instead of four. The run was stopped, and the
+floorplan now stands the slices one row lower instead, under four port buffer
+rows, so that the strip gives up its top row (36.99 um of rows, 52.3% at
+synthesis). The rows' VSS drop stays open.
 
 M6 straps 0.16 um wide were the cause of the 970 'M6 may not bend' markers of
 ``top-signoff-2-decks``: the M5 to M6 via arrays' enclosures are wider than the

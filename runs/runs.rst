@@ -526,3 +526,25 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - -
      - -
      - condor_ftu_grid.rst
+   * - top-cts-6
+     - top
+     - 2c31d98, ecb0177
+     - clock tree and repair on top-place-5 (grid without the pair)
+     - -17.5 (SS)
+     - -34.7
+     - -31.3 (SS), -22.4 (FF)
+     - -
+     - -
+     - -
+     - condor_ftu_grid.rst
+   * - top-grt-6
+     - top
+     - 2c31d98, ecb0177
+     - global route, stopped after its first pass
+     - -
+     - -
+     - -
+     - 2,193 (943 in the port buffer rows)
+     - -
+     - -
+     - condor_ftu_grid.rst
