@@ -62,3 +62,48 @@ Run ``slice-signoff-2`` repeated the whole run with the pending list in place
 (and before the bench change): ``SIGNOFF OPEN flow_slice (not signed off): 24
 passed; open: gatesim, rtl, routing, slack, electrical``, and the record check
 passed against ``runs/signoff.csv``.
+
+Run slice-signoff-3
+-------------------
+
+The slice with its routed-layout repair in the chain (``slice-eco-4``, then
+``make views-slice``, commit b0f74fe) was judged whole with ``signoff run
+signoff/flow_slice.toml -j 4 --record`` in 27 minutes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN flow_slice (not signed off): 25 passed; open: rtl, routing, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - slice-signoff-2
+     - slice-signoff-3
+   * - setup at SS
+     - -26.5 ps (15 endpoints)
+     - +6.3 ps
+   * - hold at FF
+     - -5.1 ps (15 endpoints)
+     - +5.1 ps
+   * - slew over 320 ps at SS
+     - 301 pins, worst 512 ps
+     - 1 pin, ``_39271_/A`` at 322.6 ps
+   * - clock slew at TT, port skew at SS
+     - 39.9 ps, 24 ps
+     - 41.0 ps, 25.9 ps
+   * - IR drop on VDD, power at TT
+     - 0.34%, 43.9 mW
+     - 0.34%, 44.0 mW
+   * - gatesim, DRC, LVS
+     - gatesim open, DRC and LVS pass
+     - pass
+   * - routing, rtl
+     - 3 M4 markers; 682 registers unmatched
+     - unchanged
+
+The slack rows left the pending list before the run, and the slew row now
+names the one pin. A pin 2.6 ps over its limit and the three M4 markers between
+stacked SRAMs are the slice's layout misses. The rtl check still cannot match
+the 80 registers that synthesis renamed.

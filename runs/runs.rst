@@ -548,3 +548,25 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - -
      - -
      - condor_ftu_grid.rst
+   * - slice-final-2
+     - slice
+     - 2c31d98, fbcec50
+     - fill, GDS and views from slice-eco-4
+     - +6.3 (SS)
+     - 0.0
+     - 5.1 (FF)
+     - -
+     - 3
+     - 13,234
+     - flow_slice_signoff.rst
+   * - slice-signoff-3
+     - slice
+     - 2c31d98, b0f74fe
+     - whole sign-off run, recorded (OPEN: rtl, routing, electrical)
+     - +6.3 (SS)
+     - 0.0
+     - 5.1 (FF)
+     - -
+     - 3
+     - 13,234
+     - flow_slice_signoff.rst
