@@ -29,13 +29,13 @@ from `signoff` 1.6d.
 |---|---|---|---|
 | Lookup rate per slice | at least 333 per us | 333.3 | slice-signoff-1, `condor_ftu_tb +test=workload` |
 | Header to first beat, no contention | at most 11 edges | 10 at the pins (8 to the slice's verdict) | `condor_ftu_tb +test=latency`, slice-signoff-1 |
-| Slice setup and hold, extracted | no negative slack | setup -26.5 ps at SS (15 endpoints), hold -5.1 ps at FF (15 endpoints) | slice-signoff-1 |
-| Slice slew | Liberty's 320 ps | 301 pins over at SS, 4 at TT, worst 512 ps | slice-signoff-1 |
-| Slice clock | slew at most 60 ps at TT | 39.9 ps at TT, 52 ps at SS; skew 61 ps; port skew 24 ps | slice-signoff-1 |
-| Slice static IR drop | at most 1% (the slice's share of 3%) | 0.34% (2.37 mV), 43.9 mW | slice-signoff-1 |
-| Slice DRC, LVS | clean | DRC and LVS pass; router check: 3 M4 spacing markers | slice-signoff-1 |
-| Slice whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: rtl, routing, slack, electrical in `signoff/pending`; gatesim passes since the bench fix | slice-signoff-2, slice-gatesim-2 |
-| Slice scan flush, four-state reset check | pass | 4 chains of 1,643 flops flushed; 7 control outputs known after reset | slice-final-1, `checks/` |
+| Slice setup and hold, extracted | no negative slack | setup +6.3 ps at SS, hold +5.1 ps at FF | slice-signoff-3 |
+| Slice slew | Liberty's 320 ps | 1 pin over at SS (322.6 ps), none at TT | slice-signoff-3 |
+| Slice clock | slew at most 60 ps at TT | 41.0 ps at TT; skew 58 ps at SS; port skew 25.9 ps | slice-eco-4, slice-signoff-3 |
+| Slice static IR drop | at most 1% (the slice's share of 3%) | 0.34% (2.37 mV), 44.0 mW | slice-signoff-3 |
+| Slice DRC, LVS | clean | DRC and LVS pass; router check: 3 M4 spacing markers | slice-signoff-3 |
+| Slice whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: rtl, routing, electrical in `signoff/pending` | slice-signoff-3 |
+| Slice scan flush, four-state reset check | pass | 4 chains of 1,643 flops flushed; 7 control outputs known after reset | slice-final-2, `checks/` |
 | Top placed slack at SS | within 50 ps of 1.0 ns | -1.2 ps on ideal clocks | top-place-3 |
 | Top clock tree | balanced to the slices' insertion delay | slices' registers within 1 ps of the top's mean at SS; skew 115 ps at SS after the tree, 174 ps routed | top-cts-4, top-final-1 |
 | Top clock slew and port skew | slew at most 60 ps at TT; port skew at most 50 ps | slew 35.8 ps at TT; port skew 93.5 ps at SS, 55.5 ps at TT (emulator output registers) | top-signoff-2 |
@@ -76,8 +76,9 @@ Closed:
 - Reference model, vectors and both testbenches; every run passes on the RTL, the exact case of
   review finding R25 and the sweeper's write drop included. Coverage above 99% of lines and
   branches at both levels, also run in CI.
-- The slice from RTL to GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, GDS), with
-  a whole sign-off run on record (runs/flow_slice_signoff.rst).
+- The slice from RTL to GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, GDS), its
+  timing repaired on the routed layout, with a whole sign-off run on record that meets setup and
+  hold at every corner (runs/flow_slice_signoff.rst).
 - The top from RTL to GDS (run top-final-1): upright egress stores, a power grid fed at its bumps,
   a designed clock tree balanced to the slices' views with stray clock pins fed apart, global and
   detailed routing, fill and a GDS with the slices' routed GDS merged (runs/condor_ftu_route.rst).
@@ -112,12 +113,9 @@ Open:
   although every register and SRAM clock pin is within 60 ps.
 - The top's whole sign-off run is not on record, since it was judged in two partial runs; the
   top's figures are not in `runs/signoff.csv`.
-- Slice sign-off misses, each in `signoff/pending`: setup -26.5 ps at SS and hold -5.1 ps at FF,
-  slew over Liberty's limit on 301 pins at SS, 3 M4 spacing markers where the floorplan stacks
-  SRAMs without a gap, and 80 registers that synthesis renamed so that the rtl check cannot match
-  them. The timing repair on the routed slice (`make eco-slice`) repairs slew, setup and hold, but
-  its detailed route re-routes the whole slice and twice stopped on a pin without access
-  (DRT-1231); it is not in the make chain.
+- Slice sign-off misses, each in `signoff/pending`: one pin 2.6 ps over Liberty's slew limit at
+  SS, 3 M4 spacing markers where the floorplan stacks SRAMs without a gap, and 80 registers that
+  synthesis renamed so that the rtl check cannot match them (slice-signoff-3).
 - The slice port budgets in `constraints/flow_slice.sdc` are the starting estimates; flat timing
   now shows a worst path across a slice boundary of -14.2 ps setup at SS.
 - The slice bench's `cfg_` accesses and `rst_n` are driven from an initial block at the clock edge,
