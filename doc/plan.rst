@@ -908,12 +908,16 @@ Arrangement
 The die is a rectangle. The four slices stand in a row under the north edge,
 port 0 at the west, each right under its MAC pins. Plain routing channels of
 12 um, with no cells, separate them. Between the top's north core edge and the
-slices lies a pin band of four rows (1.08 um) that holds the top's buffer for
+slices, one row above them, lies a pin band of four rows (1.08 um) that holds the top's buffer for
 each MAC port, because every top port needs a buffer of its own and the slices
 are macros to the top. The placer keeps other cells out of it. Under the row of slices lies the top's strip, with each
 port's egress SRAMs under its own slice, the merge at the middle above the
 ``emu_`` pins, the AHB block and the test pins at the west end, and the PLL
-keep-out at the south-east corner.
+keep-out at the south-east corner. Neither the strip's rows nor the pin band's
+reach a slice's edge, since a supply rail there touches the slice's
+obstructions. The slices therefore stand one row (0.27 um) below the pin band,
+and the strip's rows end one row below the slices, so that 36.99 um of the
+37.26 um strip holds cells, at 52.3% from the first synthesis.
 
 In a slice, two flow-table SRAMs stand at the west side, mirrored so that
 their pins face inward. The east column holds the stats SRAM at the south-east
@@ -1135,7 +1139,7 @@ Power grid and IR drop
 A slice has M1 and M2 rails, M5 and M6 straps and a macro grid that joins the
 SRAMs' M4 supply pins to M5. Its supply pins are its M6 straps. The top has the
 same rails in the strip and the pin band, M5 straps of 0.216 um every 5.4 um,
-M6 straps of 0.288 um every 10.8 um with one more pair over the pin band, and
+M6 straps of 0.288 um every 10.8 um, and
 M7, M8 and M9 straps over the whole die, joining each slice on its M6 pins. M7
 repeats every 5.4 um, and M8 and M9, which carry no signals, are 2 um wide
 every 10 um. Over each egress store, M5 straps every 1.35 um join its M4 supply
