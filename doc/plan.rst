@@ -916,8 +916,8 @@ port's egress SRAMs under its own slice, the merge at the middle above the
 keep-out at the south-east corner. Neither the strip's rows nor the pin band's
 reach a slice's edge, since a supply rail there touches the slice's
 obstructions. The slices therefore stand one row (0.27 um) below the pin band,
-and the strip's rows end one row below the slices, so that 36.99 um of the
-37.26 um strip holds cells, at 52.3% from the first synthesis.
+which leaves 36.99 um of strip under them (52.3% from the first synthesis),
+and the strip's rows end one row below the slices.
 
 In a slice, two flow-table SRAMs stand at the west side, mirrored so that
 their pins face inward. The east column holds the stats SRAM at the south-east

@@ -48,7 +48,7 @@ from `signoff` 1.6d.
 | Top scan flush, four-state reset check | pass | 5 chains of 7,682, 7,681, 7,682, 7,681 and 91 flops flushed through the slices; 8 control outputs known after reset | top-final-1, `checks/` |
 | Slice size | 24,000 cells planned, NUM_CLASSES 8 to 32 | 37,883 cells at NUM_CLASSES 8 (50,419 at 16) | slice-signoff-1, synth-16 |
 | Top size (own logic) | 18,000 cells planned | 23,482 cells | synth-8 |
-| Starting utilization | 54% slice, 52% top | 53.9% slice, 52.3% top (the strip's 36.99 um of rows less the keep-out) | synth-8 |
+| Starting utilization | 54% slice, 52% top | 53.9% slice, 52.3% top (the 36.99 um strip under the slices, less the keep-out) | synth-8 |
 | Outlines (frozen) | rectangles | slice 101.088 x 233.28 um, die 428.112 x 275.94 um | top-place-2 |
 | Channels between slices | at most 12 um | 6.48 um | top-place-2 |
 | PLL keep-out | 45 x 35 um, no cells or signal routing | no cell inside, obstructions on M1 to M7 | top-place-2, floorplan check |
