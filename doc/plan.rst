@@ -1226,7 +1226,9 @@ for no RTL change. From here on an RTL change needs a reason from a report, a
 review finding or a failing test, named in its commit.
 
 The outlines that the starting utilizations give from the first synthesis are
-frozen with it.
+frozen with it. The die and the slices' outlines have not changed since. The
+slices were later lowered by one row inside the die, which took 0.27 um from
+the top's strip.
 
 .. list-table::
    :header-rows: 1
@@ -1241,9 +1243,9 @@ frozen with it.
    * - Slice outline (core and 2.16 um margins)
      - 101.088 x 233.28 um
      - 23,582 um2
-   * - Top placement area, 51.9% utilization (52% target)
-     - 423.792 x 37.26 um strip, less the keep-out
-     - 14,384 um2
+   * - Top placement area, 52.3% utilization (52% target)
+     - 423.792 x 36.99 um strip under the slices, less the keep-out
+     - 14,269 um2
    * - Die
      - 428.112 x 275.94 um
      - 118,133 um2

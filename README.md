@@ -64,7 +64,7 @@ The outlines frozen with it (doc/plan.rst, RTL freeze):
 |---|---|---|
 | Slice core, 53.9% utilization | 96.768 x 228.96 um | 22,156 um2 |
 | Slice outline | 101.088 x 233.28 um | 23,582 um2 |
-| Top placement area (strip less keep-out), 51.9% utilization | 423.792 x 37.26 um strip | 14,384 um2 |
+| Top placement area (strip less keep-out), 52.3% utilization | 423.792 x 36.99 um strip | 14,269 um2 |
 | Die | 428.112 x 275.94 um | 118,133 um2 |
 
 ## State
