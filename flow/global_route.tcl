@@ -42,10 +42,9 @@ detailed_placement
 global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/5_1_congestion_design.rpt
 
 # Repair setup and hold at both corners on the routed wires, then reroute what moved
-# The top's hold paths lost up to 30 ps from global to extracted wires, so its hold margin is wider.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100
-repair_timing -hold -hold_margin [expr {$level eq "flow_slice" ? 10 : 30}] -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/5_1_congestion_timing.rpt
