@@ -529,7 +529,7 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
    * - top-cts-6
      - top
      - 2c31d98, ecb0177
-     - clock tree and repair on top-place-5 (grid without the pair)
+     - placement and clock tree again on the grid without the pair (placement log not kept)
      - -17.5 (SS)
      - -34.7
      - -31.3 (SS), -22.4 (FF)
@@ -570,3 +570,36 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 3
      - 13,234
      - flow_slice_signoff.rst
+   * - top-place-6
+     - top
+     - 2c31d98, e6fa1ea
+     - placement with the slices one row lower, four port buffer rows
+     - -19.5 (SS)
+     - -19.9
+     - 19.9 (SS)
+     - -
+     - -
+     - -
+     - condor_ftu_route.rst
+   * - top-cts-7
+     - top
+     - 2c31d98, e6fa1ea
+     - clock tree and repair on top-place-6
+     - +4.8 (SS)
+     - 0.0
+     - -5.5 (SS), -7.8 (FF)
+     - -
+     - -
+     - -
+     - condor_ftu_route.rst
+   * - top-grt-7
+     - top
+     - 2c31d98, e6fa1ea
+     - global route with a 30 ps hold margin, stopped in hold repair
+     - -61.8 (SS, before repair)
+     - -1,640.4
+     - -24.8 (SS), -25.3 (FF)
+     - 1,832
+     - -
+     - -
+     - condor_ftu_route.rst
