@@ -82,8 +82,8 @@ Closed:
 - The top from RTL to GDS (run top-final-1): upright egress stores, a power grid fed at its bumps,
   a designed clock tree balanced to the slices' views with stray clock pins fed apart, global and
   detailed routing, fill and a GDS with the slices' routed GDS merged (runs/condor_ftu_route.rst).
-  Its layout, logic and timing checks were run on the routed top, DRC and LVS in a run of their
-  own (runs/condor_ftu_signoff.rst). Equivalence and the RTL match now pass: the top's core chains
+  Its whole sign-off run is on record (top-signoff-3, runs/condor_ftu_signoff.rst), with its
+  figures in `runs/signoff.csv`. Equivalence and the RTL match now pass: the top's core chains
   are stitched after the slices, so the slices' scan inputs stay as the RTL has them.
 - Flat timing and the clock-tree figures across both levels on the extracted netlists, the scan
   flush through every chain of the top (through the four slices) and the top's four-state reset
@@ -111,8 +111,6 @@ Open:
   them across a slice boundary, where the top's own run on the slices' views saw 165; the cause is
   not yet found. The project's clock check fails at TT (133 ps at a stray chain's first repeater),
   although every register and SRAM clock pin is within 60 ps.
-- The top's whole sign-off run is not on record, since it was judged in two partial runs; the
-  top's figures are not in `runs/signoff.csv`.
 - Slice sign-off misses, each in `signoff/pending`: one pin 2.6 ps over Liberty's slew limit at
   SS, 3 M4 spacing markers where the floorplan stacks SRAMs without a gap, and 80 registers that
   synthesis renamed so that the rtl check cannot match them (slice-signoff-3).
