@@ -161,3 +161,37 @@ merged, and extraction.
    stream: build/flow/condor_ftu/6_final.gds written, 157 cells
    6_final: clock slow insertion 602-776 mean 641 skew 174 slew 209 ps; fast insertion 366-467 mean 390 skew 100 slew 111 ps
    6_final: slow setup -29.8 tns -234.2 hold -18.9 hold_tns -87.6; fast setup 204.9 tns 0.0 hold -9.2 hold_tns -407.1; cells 34936
+
+Runs on the new grid: top-place-6 to top-grt-8
+----------------------------------------------
+
+The top was built again from its floorplan (flow of commits e6fa1ea and
+1794534, 10 to 12 threads) with the grid of ``runs/condor_ftu_grid.rst``, the
+slices one row lower under four port buffer rows, and the tree and routing on
+the routed slice's views (``views_route``), whose clock insertion equals the
+final slice's (286.2 ps at SS, against 302.0 ps in the global-route views that
+``top-cts-4`` balanced to).
+
+.. code-block:: text
+
+   3_4_place: worst setup slack -19.5 ps, hold 19.9 ps, tns -19.9 ps
+   4_1_cts: clock slow insertion 567-660 mean 598 skew 93 slew 166 ps; fast insertion 347-388 mean 362 skew 40 slew 75 ps
+   4_1_cts: slow setup 4.8 tns 0.0 hold -5.5 hold_tns -20.3; fast setup 225.7 tns 0.0 hold -7.8 hold_tns -40.1; ...
+   5_1_grt: slow setup -12.8 tns -12.8 hold 10.6 hold_tns 0.0; fast setup 224.8 tns 0.0 hold 9.7 hold_tns 0.0; ...
+
+The tree's skew at SS fell from 115 to 93 ps. The global route (``top-grt-8``)
+left 1,832 overflow against 1,030 in ``top-grt-4``, nearly all of it east and
+west over port 2's stores (x = 240 to 280 um), where the strip has lost a row
+and M6 carries twice the strap width:
+
+.. code-block:: text
+
+   M2              532688        126961           23.83%             3 /  0 / 94
+   M4              470530        118752           25.24%             5 /  0 / 824
+   M6              562130        178225           31.71%             3 /  0 / 897
+   Total          2955372        596657           20.19%            11 /  4 / 1832
+
+The port buffer rows, which held 943 overflow with three rows (``top-grt-6``),
+now hold none. A first try of this run with a 30 ps hold margin at global
+route (``top-grt-7``) found 6,983 endpoints to mend and was stopped; at 10 ps
+the repair inserted 899 hold buffers.

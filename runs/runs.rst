@@ -603,3 +603,14 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - -
      - -
      - condor_ftu_route.rst
+   * - top-grt-8
+     - top
+     - 2c31d98, 1794534
+     - global route and repair on top-cts-7
+     - -12.8 (SS)
+     - -12.8
+     - 10.6 (SS), 9.7 (FF)
+     - 1,832
+     - -
+     - -
+     - condor_ftu_route.rst
