@@ -141,7 +141,8 @@ Pictures
 --------
 
 ``runs/pictures/condor_ftu_grt_congestion.png`` is the strip of the routing
-congestion map that ``flow/global_route.tcl`` drew for ``top-grt-4``, cut to
+congestion map that ``flow/global_route.tcl`` drew for ``top-grt-8`` (it showed
+``top-grt-4`` until then), cut to
 the strip and reduced to 64 colours with ImageMagick
 (``convert 5_1_congestion.png -gravity south -crop 1712x170+0+0 +repage -colors 64``).
 The store columns of ports 1 and 2 are the darkest. ``runs/pictures/condor_ftu_final.png``
