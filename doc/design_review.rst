@@ -71,7 +71,10 @@ by their record in ``runs/``.
        but without pin access at their corner pins);
        ``runs/condor_ftu_place.rst`` (upright stores: strip-2 to strip-9,
        and strip-10, which ends with 293 overflow, 277 of it on M6 over port
-       2's stores). Open: the strip check fails, so the cover is not met.
+       2's stores); ``runs/condor_ftu_grid.rst`` (strip-11 on the grid that
+       the IR drop needs: 297) and ``runs/condor_ftu_route.rst``
+       (``top-grt-8``: 1,832 over port 2's stores). Open: the strip check
+       fails, so the cover is not met.
    * - R6
      - The AHB crossing failed when either side reset: a short core reset made
        a write that had ended in ERROR take effect, an AHB reset cleared held
