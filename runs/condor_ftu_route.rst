@@ -196,3 +196,25 @@ The port buffer rows, which held 943 overflow with three rows (``top-grt-6``),
 now hold none. A first try of this run with a 30 ps hold margin at global
 route (``top-grt-7``) found 6,983 endpoints to mend and was stopped; at 10 ps
 the repair inserted 899 hold buffers.
+
+Run top-route-4
+---------------
+
+``make route-top`` with 12 threads on ``top-grt-8``, five passes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 12874.     (pass 0)
+   [INFO DRT-0199]   Number of violations = 4986.
+   [INFO DRT-0199]   Number of violations = 5104.
+   [INFO DRT-0199]   Number of violations = 3889.
+   [INFO DRT-0199]   Number of violations = 3800.
+   5_2_route: 3763 routing markers left
+   5_2_route: slow setup -53.0 tns -1363.3 hold -9.6 hold_tns -37.0; fast setup 219.2 tns 0.0 hold -0.5 hold_tns -0.5; ...
+
+The markers nearly doubled against ``top-route-3`` (1,916), in line with the
+global route's overflow (1,832 against 1,030), and setup at SS lost 40 ps to
+the detours over port 2's stores. Hold at FF improved from -9.2 to -0.5 ps.
+The grid that brings the IR drop down thus costs the strip about a fifth of
+its M6 over the stores and one row, which the current floorplan cannot spare.
+

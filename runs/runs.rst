@@ -614,3 +614,14 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - -
      - -
      - condor_ftu_route.rst
+   * - top-route-4
+     - top
+     - 2c31d98, 1794534
+     - detailed route, five passes, on top-grt-8
+     - -53.0 (SS)
+     - -1,363.3
+     - -9.6 (SS), -0.5 (FF)
+     - 1,832 (global)
+     - 3,763
+     - 103,041
+     - condor_ftu_route.rst
