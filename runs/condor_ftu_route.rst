@@ -215,6 +215,7 @@ Run top-route-4
 The markers nearly doubled against ``top-route-3`` (1,916), in line with the
 global route's overflow (1,832 against 1,030), and setup at SS lost 40 ps to
 the detours over port 2's stores. Hold at FF improved from -9.2 to -0.5 ps.
-The grid that brings the IR drop down thus costs the strip about a fifth of
-its M6 over the stores and one row, which the current floorplan cannot spare.
+The grid that brings the IR drop down takes 2.3 um of M6 straps in a cut
+over a store instead of 0.64 um, and the lowered slices take one row of the
+strip. The current floorplan cannot spare either.
 
