@@ -156,3 +156,58 @@ every miss stands under its pending row. The one failure is the pending row
 for the record itself, which this run made stale (``nothing fails under the
 pending row condor_ftu:record:*``); the row was then removed. With it gone the
 run would have read OPEN.
+
+Run top-signoff-4, whole
+------------------------
+
+``signoff run signoff/condor_ftu.toml -j 14 --record`` (signoff 1.6d, flow of
+commit 1794534) judged ``top-final-2``, the top on the new grid with the
+lowered slices and the repaired slices' views (``slice-final-2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-signoff-3 (top-final-1)
+     - top-signoff-4 (top-final-2)
+   * - IR drop, VDD
+     - 18.1%, at port 0's stores
+     - 2.28%, at port 3's stores; strip cells at most 1.7%
+   * - IR drop, VSS
+     - 20.7%, at port 0's stores
+     - 8.13% in the port buffer rows; strip cells at most 2.5%, stores 2.7%
+   * - setup at SS
+     - -29.8 ps (26 endpoints)
+     - -56.1 ps (55 endpoints)
+   * - hold at SS, TT, FF
+     - -18.9, -9.6, -9.2 ps (165 at FF)
+     - -9.6, -0.3, -0.5 ps (1 at FF)
+   * - slew at SS, capacitance
+     - 364 pins, 1 pin
+     - 305 pins, none
+   * - port skew at SS, TT
+     - 93.5, 55.5 ps
+     - 53.5 ps, met
+   * - power
+     - 298 mW
+     - POWER_TBD
+   * - routing
+     - 1,950 rule markers, 822 shorts
+     - 3,843 rule markers, all but 41 over port 2's stores, 1,441 of them M6 shorts
+   * - DRC
+     - 10 rules, 970 'M6 may not bend'
+     - DRC_TBD
+   * - LVS
+     - 42 shorts
+     - not traced: the GDS's ``flow_slice`` differs from its library
+
+The new grid brings VDD near the limit and every part of VSS but the port
+buffer rows, where no M6 strap reaches the rails. The routing markers nearly
+doubled with the strip's lost row and wider straps (``top-route-4``), and
+setup lost 27 ps to their detours. Hold at FF is met but for one endpoint, a
+gain from building the tree on the routed slice's views.
+
+The LVS check did not trace the connections: it found the ``flow_slice`` cell
+of the merged GDS drawn other than in the slice's library. The slice's GDS,
+LEF and netlist all come from ``slice-final-2``, whose own LVS passes; the
+cause was not found in this session.

@@ -36,16 +36,16 @@ from `signoff` 1.6d.
 | Slice DRC, LVS | clean | DRC and LVS pass; router check: 3 M4 spacing markers | slice-signoff-3 |
 | Slice whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: rtl, routing, electrical in `signoff/pending` | slice-signoff-3 |
 | Slice scan flush, four-state reset check | pass | 4 chains of 1,643 flops flushed; 7 control outputs known after reset | slice-final-2, `checks/` |
-| Top placed slack at SS | within 50 ps of 1.0 ns | -1.2 ps on ideal clocks | top-place-3 |
-| Top clock tree | balanced to the slices' insertion delay | slices' registers within 1 ps of the top's mean at SS; skew 115 ps at SS after the tree, 174 ps routed | top-cts-4, top-final-1 |
-| Top clock slew and port skew | slew at most 60 ps at TT; port skew at most 50 ps | slew 35.8 ps at TT; port skew 93.5 ps at SS, 55.5 ps at TT (emulator output registers) | top-signoff-2 |
+| Top placed slack at SS | within 50 ps of 1.0 ns | -19.5 ps on ideal clocks | top-place-6 |
+| Top clock tree | balanced to the slices' insertion delay | slices' registers within 1 ps of the top's mean at SS after the tree, 11 ps early routed; skew 93 ps at SS after the tree, 106 ps routed | top-cts-7, top-final-2 |
+| Top clock slew and port skew | slew at most 60 ps at TT; port skew at most 50 ps | port skew 53.5 ps at SS (73 of 302 emulator output registers over), met at TT and FF | top-signoff-4 |
 | Top function and logic | sign-off checks pass | equiv, rtl, gatesim, structure, crossings pass on the routed netlist | top-signoff-2 |
-| Top routing | no overflow, no marker | global route 1,030 overflow; 1,916 router markers, all over port 2's stores; 822 shorts, those markers' and the pin band's M2 rail against each slice | top-grt-4, top-route-3, top-signoff-2 |
-| Top setup and hold, extracted | no negative slack | setup -29.8 ps at SS (26 endpoints); hold -18.9 ps at SS, -9.2 ps at FF (165) | top-signoff-2 |
+| Top routing | no overflow, no marker | global route 1,832 overflow; 3,763 router markers and 3,843 sign-off rule markers, all but 41 over port 2's stores (1,441 M6 shorts) | top-grt-8, top-route-4, top-signoff-4 |
+| Top setup and hold, extracted | no negative slack | setup -56.1 ps at SS (55 endpoints); hold -9.6 ps at SS (9), -0.5 ps at FF (1) | top-signoff-4 |
 | Flat timing across both levels | no negative slack | setup -30.2 ps and hold -19.2 ps at SS in functional mode; across a slice boundary -14.2 ps and +8.2 ps | top-signoff-2, `make flat-timing` |
-| Top static IR drop | at most 2% | 18.1% on VDD, 20.7% on VSS, worst at the egress stores | top-signoff-2 |
+| Top static IR drop | at most 2% | 2.28% on VDD (port 3's stores); 8.13% on VSS in the port buffer rows, 2.5% at most in the strip | top-signoff-4 |
 | Top DRC, LVS | clean | LVS: 42 shorts (one VDD to VSS on M6); DRC: 10 rules broken, 970 'M6 may not bend' along the thinned M6 straps and the router's markers over port 2's stores | top-signoff-2-decks |
-| Top scan flush, four-state reset check | pass | 5 chains of 7,682, 7,681, 7,682, 7,681 and 91 flops flushed through the slices; 8 control outputs known after reset | top-final-1, `checks/` |
+| Top scan flush, four-state reset check | pass | 5 chains of 7,682, 7,681, 7,682, 7,681 and 91 flops flushed through the slices; 8 control outputs known after reset | top-final-2, `checks/` |
 | Slice size | 24,000 cells planned, NUM_CLASSES 8 to 32 | 37,883 cells at NUM_CLASSES 8 (50,419 at 16) | slice-signoff-1, synth-16 |
 | Top size (own logic) | 18,000 cells planned | 23,482 cells | synth-8 |
 | Starting utilization | 54% slice, 52% top | 53.9% slice, 52.3% top (the 36.99 um strip under the slices, less the keep-out) | synth-8 |
