@@ -146,7 +146,7 @@ congestion map that ``flow/global_route.tcl`` drew for ``top-grt-8`` (it showed
 the strip and reduced to 64 colours with ImageMagick
 (``convert 5_1_congestion.png -gravity south -crop 1712x170+0+0 +repage -colors 64``).
 The store columns of ports 1 and 2 are the darkest. ``runs/pictures/condor_ftu_final.png``
-is the final layout that ``flow/finish.tcl`` drew (run top-final-1, reduced
+is the final layout that ``flow/finish.tcl`` drew (run top-final-2, reduced
 to 64 colours).
 
 .. image:: pictures/condor_ftu_grt_congestion.png

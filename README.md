@@ -14,7 +14,7 @@ columns, the stats SRAM at the south-east corner and the logic between them.
 
 ![condor_ftu routed](runs/pictures/condor_ftu_final.png)
 
-The routed top (run top-final-1): the four slices in a row over the strip, which holds the
+The routed top (run top-final-2): the four slices in a row over the strip, which holds the
 sixteen egress stores under their slices, the top's logic and the PLL keep-out at the south-east
 corner.
 
@@ -39,7 +39,7 @@ from `signoff` 1.6d.
 | Top placed slack at SS | within 50 ps of 1.0 ns | -19.5 ps on ideal clocks | top-place-6 |
 | Top clock tree | balanced to the slices' insertion delay | slices' registers within 1 ps of the top's mean at SS after the tree, 11 ps early routed; skew 93 ps at SS after the tree, 106 ps routed | top-cts-7, top-final-2 |
 | Top clock slew and port skew | slew at most 60 ps at TT; port skew at most 50 ps | port skew 53.5 ps at SS (73 of 302 emulator output registers over), met at TT and FF | top-signoff-4 |
-| Top function and logic | sign-off checks pass | equiv, rtl, gatesim, structure, crossings pass on the routed netlist | top-signoff-2 |
+| Top function and logic | sign-off checks pass | equiv, rtl, gatesim, structure, crossings pass on the routed netlist | top-signoff-4 |
 | Top routing | no overflow, no marker | global route 1,832 overflow; 3,763 router markers and 3,843 sign-off rule markers, all but 41 over port 2's stores (1,441 M6 shorts) | top-grt-8, top-route-4, top-signoff-4 |
 | Top setup and hold, extracted | no negative slack | setup -56.1 ps at SS (55 endpoints); hold -9.6 ps at SS (9), -0.5 ps at FF (1) | top-signoff-4 |
 | Flat timing across both levels | no negative slack | setup -30.2 ps and hold -19.2 ps at SS in functional mode; across a slice boundary -14.2 ps and +8.2 ps | top-signoff-2, `make flat-timing` |
@@ -79,9 +79,10 @@ Closed:
 - The slice from RTL to GDS and hand-off views (LEF, Liberty per corner, netlist, SPEF, GDS), its
   timing repaired on the routed layout, with a whole sign-off run on record that meets setup and
   hold at every corner (runs/flow_slice_signoff.rst).
-- The top from RTL to GDS (run top-final-1): upright egress stores, a power grid fed at its bumps,
-  a designed clock tree balanced to the slices' views with stray clock pins fed apart, global and
-  detailed routing, fill and a GDS with the slices' routed GDS merged (runs/condor_ftu_route.rst).
+- The top from RTL to GDS (run top-final-2): upright egress stores, a power grid fed at its bumps
+  whose M8 and M9 carry the slices' current, a designed clock tree balanced to the routed slices'
+  views with stray clock pins fed apart, global and detailed routing, fill and a GDS with the
+  slices' routed GDS merged (runs/condor_ftu_route.rst, runs/condor_ftu_grid.rst).
   Its whole sign-off run is on record (top-signoff-3, runs/condor_ftu_signoff.rst), with its
   figures in `runs/signoff.csv`. Equivalence and the RTL match now pass: the top's core chains
   are stitched after the slices, so the slices' scan inputs stay as the RTL has them.
@@ -93,24 +94,25 @@ Closed:
 
 Open:
 
-- The strip does not route cleanly. The strip check ends with 293 overflow (strip-10), the placed
-  top's global route with 1,030, and the detailed route leaves 1,916 markers, all over and beside
-  port 2's stores, where only M6 runs east and west over an upright store and the placer spreads
-  each port's egress logic across several slices' widths (runs/condor_ftu_place.rst). Review
-  finding R5's cover is therefore not met. The plan's remedy, taller and narrower slices for a
-  taller strip, and slice pins ordered by lane over their stores are untried.
-- The top's IR drop is 18.1% on VDD and 20.7% on VSS against 2%: the strip's M6 straps were cut to
-  0.16 um every 21.6 um to free M6 for routing, and the stores' grid reaches them only where they
-  cross. The narrowed straps also short VDD to VSS in the GDS (LVS) and break 'M6 may not bend'
-  970 times (DRC).
-- Top timing: setup -29.8 ps at SS, hold -18.9 ps at SS and -9.2 ps at FF, 364 slew misses at SS,
-  port skew 93.5 ps at the emulator output registers. The routed top has no timing repair.
-- The pin band's lowest M2 rail touches each slice's obstruction (the strip's rows now stop one
-  row short; the band's do not yet).
-- Flat timing fails: setup -30.2 ps at SS and hold -15.3 ps at FF with 742 hold misses, 679 of
-  them across a slice boundary, where the top's own run on the slices' views saw 165; the cause is
-  not yet found. The project's clock check fails at TT (133 ps at a stray chain's first repeater),
-  although every register and SRAM clock pin is within 60 ps.
+- The strip does not route cleanly. The strip check ends with 297 overflow (strip-11), the placed
+  top's global route with 1,832 (top-grt-8), and the detailed route leaves 3,763 markers, all but
+  a few over and beside port 2's stores, where only M6 runs east and west over an upright store
+  (runs/condor_ftu_route.rst). The grid that the IR drop needs and the lowered slices cost the strip
+  M6 and one row, so the markers nearly doubled against the thinner grid's 1,916. Review finding
+  R5's cover is therefore not met. The plan's remedy, taller and narrower slices for a 40.5 um
+  strip, and slice pins ordered by lane over their stores are untried.
+- The top's IR drop: 2.28% on VDD at port 3's stores and 8.13% on VSS in the port buffer rows,
+  against 2% (top-signoff-4, was 18.1% and 20.7%). No M6 strap reaches the port buffer rows, and a
+  pair over them took the rows' routing (runs/condor_ftu_grid.rst).
+- Top timing: setup -56.1 ps at SS, hold -9.6 ps at SS and -0.5 ps at FF, 305 slew misses at SS,
+  port skew 53.5 ps at SS at the emulator output registers. The routed-layout repair that closed
+  the slice (`make eco-top`) has not run on the top and is not in its chain.
+- The top's LVS did not trace the merged GDS: it found the `flow_slice` cell drawn other than in
+  the slice's library (top-signoff-4); the cause is not found. DRC and LVS of top-final-1 are in
+  runs/condor_ftu_signoff.rst.
+- Flat timing fails: setup -64.4 ps at SS and hold -9.8 ps at SS, -0.6 ps at FF (`runs/checks/`).
+  The project's clock check holds every clock-tree pin to 60 ps at TT and failed on top-final-1 at
+  the input of a stray-pin repeater chain.
 - Slice sign-off misses, each in `signoff/pending`: one pin 2.6 ps over Liberty's slew limit at
   SS, 3 M4 spacing markers where the floorplan stacks SRAMs without a gap, and 80 registers that
   synthesis renamed so that the rtl check cannot match them (slice-signoff-3).
