@@ -187,10 +187,13 @@ by their record in ``runs/``.
      - No change. A slice fed over its M6 pins is estimated at about 0.3% and
        the top at about 1%.
      - sign-off ``ir`` in ``runs/flow_slice_signoff.rst``: 0.34% in the slice
-       fed over its M6 pins (``slice-signoff-1``); the top, fed at its bumps,
-       18.1% on VDD and 20.7% on VSS (``top-signoff-2`` in
-       ``runs/condor_ftu_signoff.rst``), since its M6 straps were thinned for
-       routing. The split is not yet shown to hold at the top.
+       fed over its M6 pins (``slice-signoff-3``); the top, fed at its bumps,
+       18.1% on VDD and 20.7% on VSS on its first grid (``top-signoff-2``),
+       and 2.28% on VDD and 8.13% on VSS on the second
+       (``top-signoff-4`` in ``runs/condor_ftu_signoff.rst``, grid study in
+       ``runs/condor_ftu_grid.rst``), where the port buffer rows' VSS is the
+       worst and the strip's cells stay within 2.5%. The split is not yet
+       shown to hold at the top.
    * - R20
      - A clock gate closed during reset kept its registers from resetting.
      - minor
