@@ -42,7 +42,7 @@ from `signoff` 1.6d.
 | Top function and logic | sign-off checks pass | equiv, rtl, gatesim, structure, crossings pass on the routed netlist | top-signoff-4 |
 | Top routing | no overflow, no marker | global route 1,832 overflow; 3,763 router markers and 3,843 sign-off rule markers, all but 41 over port 2's stores (1,441 M6 shorts) | top-grt-8, top-route-4, top-signoff-4 |
 | Top setup and hold, extracted | no negative slack | setup -56.1 ps at SS (55 endpoints); hold -9.6 ps at SS (9), -0.5 ps at FF (1) | top-signoff-4 |
-| Flat timing across both levels | no negative slack | setup -30.2 ps and hold -19.2 ps at SS in functional mode; across a slice boundary -14.2 ps and +8.2 ps | top-signoff-2, `make flat-timing` |
+| Flat timing across both levels | no negative slack | setup -64.4 ps at SS (60 endpoints, 43 across a slice boundary); hold -9.8 ps at SS, -0.6 ps at FF, none across a boundary | top-signoff-4, slice-signoff-3, `make flat-timing` |
 | Top static IR drop | at most 2% | 2.28% on VDD (port 3's stores); 8.13% on VSS in the port buffer rows, 2.5% at most in the strip | top-signoff-4 |
 | Top DRC, LVS | clean | LVS: 42 shorts (one VDD to VSS on M6); DRC: 10 rules broken, 970 'M6 may not bend' along the thinned M6 straps and the router's markers over port 2's stores | top-signoff-2-decks |
 | Top scan flush, four-state reset check | pass | 5 chains of 7,682, 7,681, 7,682, 7,681 and 91 flops flushed through the slices; 8 control outputs known after reset | top-final-2, `checks/` |
@@ -110,7 +110,10 @@ Open:
 - The top's LVS did not trace the merged GDS: it found the `flow_slice` cell drawn other than in
   the slice's library (top-signoff-4); the cause is not found. DRC and LVS of top-final-1 are in
   runs/condor_ftu_signoff.rst.
-- Flat timing fails: setup -64.4 ps at SS and hold -9.8 ps at SS, -0.6 ps at FF (`runs/checks/`).
+- Flat timing fails: setup -64.4 ps at SS, 43 of the 60 misses across a slice boundary (worst
+  `u_slice3/cfg_ready` into the register block at the strip's west end), and hold -9.8 ps at SS and
+  -0.6 ps at FF inside the top (`runs/checks/`). The 679 hold misses across the boundaries of
+  top-final-1 are gone since the top's tree is built on the routed slice's views.
   The project's clock check holds every clock-tree pin to 60 ps at TT and failed on top-final-1 at
   the input of a stray-pin repeater chain.
 - Slice sign-off misses, each in `signoff/pending`: one pin 2.6 ps over Liberty's slew limit at
