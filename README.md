@@ -113,7 +113,8 @@ Open:
 - Flat timing fails: setup -64.4 ps at SS, 43 of the 60 misses across a slice boundary (worst
   `u_slice3/cfg_ready` into the register block at the strip's west end), and hold -9.8 ps at SS and
   -0.6 ps at FF inside the top (`runs/checks/`). The 679 hold misses across the boundaries of
-  top-final-1 are gone since the top's tree is built on the routed slice's views.
+  top-final-1 are gone; since then the top's tree is built on the routed slice's views and the
+  slice's own hold was repaired, and which of the two removed them was not separated.
   The project's clock check holds every clock-tree pin to 60 ps at TT and failed on top-final-1 at
   the input of a stray-pin repeater chain.
 - Slice sign-off misses, each in `signoff/pending`: one pin 2.6 ps over Liberty's slew limit at
