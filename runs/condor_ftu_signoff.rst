@@ -190,13 +190,13 @@ lowered slices and the repaired slices' views (``slice-final-2``).
      - 53.5 ps, met
    * - power
      - 298 mW
-     - POWER_TBD
+     - 298.5 mW
    * - routing
      - 1,950 rule markers, 822 shorts
      - 3,843 rule markers, all but 41 over port 2's stores, 1,441 of them M6 shorts
    * - DRC
      - 10 rules, 970 'M6 may not bend'
-     - DRC_TBD
+     - 15 rules, 12,287 'M4 vertical width' near the slices' north edges, 16 'M6 may not bend'
    * - LVS
      - 42 shorts
      - not traced: the GDS's ``flow_slice`` differs from its library
@@ -211,3 +211,19 @@ The LVS check did not trace the connections: it found the ``flow_slice`` cell
 of the merged GDS drawn other than in the slice's library. The slice's GDS,
 LEF and netlist all come from ``slice-final-2``, whose own LVS passes; the
 cause was not found in this session.
+
+The run ended in 33 minutes (DRC on 14 cores):
+
+.. code-block:: text
+
+   SIGNOFF FAIL condor_ftu (not signed off): 21 passed; failed: electrical; open: routing, ir, drc, lvs,
+   slack, clocks, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The one failure is the capacitance row of the pending list, which this run
+made stale (no pin is over its limit now); the row was then removed. The run
+wrote the top's figures to ``runs/signoff.csv``. The DRC check found three new
+M4 rules broken near the slices' north edges, where the slices now stand one
+row lower (12,287 'M4 vertical width may not be an even integer multiple of
+its minimum width' from (31.56, 269.73) um), alongside the ``flow_slice`` cell
+mismatch that also stops LVS. Neither cause was found in this session.
+

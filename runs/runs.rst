@@ -625,3 +625,25 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 3,763
      - 103,041
      - condor_ftu_route.rst
+   * - top-final-2
+     - top
+     - 2c31d98, 1794534
+     - fill, GDS and extraction of top-route-4
+     - -56.1 (SS)
+     - -1,458.0
+     - -9.6 (SS), -0.5 (FF)
+     - -
+     - 3,763 (router)
+     - 103,040
+     - condor_ftu_route.rst
+   * - top-signoff-4
+     - top
+     - 2c31d98, 1794534
+     - whole sign-off of top-final-2, recorded (FAIL on the stale capacitance row only)
+     - -56.1 (SS)
+     - -
+     - -9.6 (SS), -0.5 (FF)
+     - -
+     - 3,843 rule markers, DRC 15 rules, LVS not traced
+     - 103,040
+     - condor_ftu_signoff.rst

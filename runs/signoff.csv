@@ -2,19 +2,19 @@ name,figure,value
 condor_ftu,bench_cycles,9428
 condor_ftu,bench_lookup_mpps,333.3
 condor_ftu,bench_verdict_latency_cycles,10
-condor_ftu,cell_area_um2,4106.09
+condor_ftu,cell_area_um2,4135.92
 condor_ftu,core_area_um2,115110
 condor_ftu,die_area_um2,118133
 condor_ftu,excepted_endpoints,364
 condor_ftu,exceptions,8
-condor_ftu,hold_slack_ns,-0.01891
+condor_ftu,hold_slack_ns,-0.009564
 condor_ftu,max_delays_ns,1
 condor_ftu,period_ns,1
-condor_ftu,power_mw,298.213
-condor_ftu,setup_slack_ns,-0.029823
+condor_ftu,power_mw,298.482
+condor_ftu,setup_slack_ns,-0.056148
 condor_ftu,synth_cells,23462
 condor_ftu,timed_endpoints,24118
-condor_ftu,wire_length_um,395490
+condor_ftu,wire_length_um,357142
 flow_slice,bench_cycles,8736
 flow_slice,bench_lookup_mpps,333.3
 flow_slice,bench_verdict_latency_cycles,8

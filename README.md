@@ -44,7 +44,7 @@ from `signoff` 1.6d.
 | Top setup and hold, extracted | no negative slack | setup -56.1 ps at SS (55 endpoints); hold -9.6 ps at SS (9), -0.5 ps at FF (1) | top-signoff-4 |
 | Flat timing across both levels | no negative slack | setup -64.4 ps at SS (60 endpoints, 43 across a slice boundary); hold -9.8 ps at SS, -0.6 ps at FF, none across a boundary | top-signoff-4, slice-signoff-3, `make flat-timing` |
 | Top static IR drop | at most 2% | 2.28% on VDD (port 3's stores); 8.13% on VSS in the port buffer rows, 2.5% at most in the strip | top-signoff-4 |
-| Top DRC, LVS | clean | LVS: 42 shorts (one VDD to VSS on M6); DRC: 10 rules broken, 970 'M6 may not bend' along the thinned M6 straps and the router's markers over port 2's stores | top-signoff-2-decks |
+| Top DRC, LVS | clean | DRC: 15 rules broken, 12,287 M4 width markers near the slices' north edges and the router's markers over port 2's stores; LVS not traced (the merged `flow_slice` cell differs from its library) | top-signoff-4 |
 | Top scan flush, four-state reset check | pass | 5 chains of 7,682, 7,681, 7,682, 7,681 and 91 flops flushed through the slices; 8 control outputs known after reset | top-final-2, `checks/` |
 | Slice size | 24,000 cells planned, NUM_CLASSES 8 to 32 | 37,883 cells at NUM_CLASSES 8 (50,419 at 16) | slice-signoff-1, synth-16 |
 | Top size (own logic) | 18,000 cells planned | 23,482 cells | synth-8 |
