@@ -21,7 +21,8 @@ corner.
 ## Targets and measured figures
 
 Figures from the RTL of commit 2c31d98 (frozen) and the flow of the commit that each run in
-[runs/runs.rst](runs/runs.rst) names, up to commit a2709e0 for the routed top. Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and
+[runs/runs.rst](runs/runs.rst) names, up to commit 1794534 for the routed top (top-final-2) and fbcec50
+for the repaired slice (slice-final-2). Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and
 the fast corner (FF) for hold, with 5% OCV and 30 ps of setup uncertainty. Sign-off figures are
 from `signoff` 1.6d.
 
@@ -140,7 +141,8 @@ Open:
 | `make check-floorplan-slice`, `make check-floorplan-top` | Hold a placed level to its floorplan and scan targets |
 | `make function-slice`, `make function-top` | Sign-off lock, design, bench and mutant checks |
 | `make early-slice`, `make early-top` | Sign-off early checks of constraints and taps |
-| `make final-slice`, `make views-slice`, `make route-top` | Clock tree, routing, GDS and hand-off views |
+| `make final-slice`, `make views-slice`, `make route-top`, `make final-top` | Clock tree, routing, timing repair on the routed slice, GDS and hand-off views |
+| `make eco-top`, `make strip-top` | The top's timing repair on its routed layout (not yet in its chain); the strip's global-route check |
 | `make signoff` | Both levels to GDS, the sign-off command on each, then the project's own checks |
 | `make scan-flush-slice`, `make xcheck-top`, `make flat-timing`, ... | One of the project's own checks (`mk/checks_*.mk`) |
 
