@@ -35,7 +35,8 @@ views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE_BUILD)/views/flow_slice_$(
 backend-slice: final-slice views-slice
 
 # Clock tree, global and detailed routing, timing repair on the routed layout, fill and GDS
-# Each level's finish stage starts from the stage named here.
+# Each level's finish stage starts from the stage named here. The top's repair (make eco-top) has not
+# run on its routed layout yet, so the top's chain leaves it out.
 SLICE_ROUTED_STAGE ?= 5_3_eco
 TOP_ROUTED_STAGE ?= 5_2_route
 $(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/3_4_place.odb flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON)
