@@ -227,3 +227,15 @@ row lower (12,287 'M4 vertical width may not be an even integer multiple of
 its minimum width' from (31.56, 269.73) um), alongside the ``flow_slice`` cell
 mismatch that also stops LVS. Neither cause was found in this session.
 
+
+The project's own checks on ``top-final-2`` and ``slice-final-2``
+(``runs/checks/``): flat timing fails with setup -64.4 ps at SS (60 endpoints,
+43 across a slice boundary, worst from ``u_slice3/cfg_ready``) and hold -9.8 ps
+at SS and -0.6 ps at FF, none across a boundary (679 across in
+``top-final-1``). Clock insertion at SS spans 604 to 716 ps across both levels
+(skew 111 ps, against 188 ps), and the slices' registers average 635 ps
+against the top's 640 ps. The clock check still fails at TT, with 131 ps at
+the input of a stray-pin repeater chain (36 tree pins over 60 ps), while
+sign-off's register clock pins stay at 36.5 ps. Utilization (52.3% and 53.9%
+at the start), the SLVT share (0% at both levels), the scan flush through
+every chain and the four-state reset check pass.
