@@ -39,7 +39,7 @@ from `signoff` 1.6d.
 | Slice scan flush, four-state reset check | pass | 4 chains of 1,643 flops flushed; 7 control outputs known after reset | slice-final-2, `checks/` |
 | Top placed slack at SS | within 50 ps of 1.0 ns | -19.5 ps on ideal clocks | top-place-6 |
 | Top clock tree | balanced to the slices' insertion delay | slices' registers within 1 ps of the top's mean at SS after the tree, 11 ps early routed; skew 93 ps at SS after the tree, 106 ps routed | top-cts-7, top-final-2 |
-| Top clock slew and port skew | slew at most 60 ps at TT; port skew at most 50 ps | port skew 53.5 ps at SS (73 of 302 emulator output registers over), met at TT and FF | top-signoff-4 |
+| Top clock slew and port skew | slew at most 60 ps at TT; port skew at most 50 ps | register clock pins 36.5 ps at TT; port skew 53.5 ps at SS (73 of 302 emulator output registers over), met at TT and FF | top-signoff-4 |
 | Top function and logic | sign-off checks pass | equiv, rtl, gatesim, structure, crossings pass on the routed netlist | top-signoff-4 |
 | Top routing | no overflow, no marker | global route 1,832 overflow; 3,763 router markers and 3,843 sign-off rule markers, all but 41 over port 2's stores (1,441 M6 shorts) | top-grt-8, top-route-4, top-signoff-4 |
 | Top setup and hold, extracted | no negative slack | setup -56.1 ps at SS (55 endpoints); hold -9.6 ps at SS (9), -0.5 ps at FF (1) | top-signoff-4 |
@@ -53,7 +53,7 @@ from `signoff` 1.6d.
 | Outlines (frozen) | rectangles | slice 101.088 x 233.28 um, die 428.112 x 275.94 um | top-place-2 |
 | Channels between slices | at most 12 um | 6.48 um | top-place-2 |
 | PLL keep-out | 45 x 35 um, no cells or signal routing | no cell inside, obstructions on M1 to M7 | top-place-2, floorplan check |
-| SLVT share | at most 28% at each level | 0% (LVT and RVT only) | slice-final-1, top-place-2, `runs/checks/` |
+| SLVT share | at most 28% at each level | 0% (LVT and RVT only) | slice-final-2, top-final-2, `runs/checks/` |
 
 ## RTL freeze
 
