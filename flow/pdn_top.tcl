@@ -19,11 +19,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-# Run one VSS strap along the port buffer rows, whose rails otherwise reach the grid only through short M5
-# straps; a pair there took the rows' routing
+# Run one VDD strap along the port buffer rows, whose rails otherwise reach the grid only through short M5
+# straps. At this die height the grid's last VSS strap of M6 lies over the rows' north edge, so the
+# rows get one strap of each net; a further pair there took the rows' routing (top-grt-5). With a VSS
+# strap in this place, VDD in the rows dropped 9.13% (top-signoff-5).
 source build/flow/sizes.tcl
 set band_middle [expr {[um [[[ord::get_db_block] getCoreArea] dy]] - $port_rows / 2}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -nets VSS -number_of_straps 1 -pitch 2.0 -offset [expr {$band_middle - 0.144}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -nets VDD -number_of_straps 1 -pitch 2.0 -offset [expr {$band_middle - 0.144}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 10.0 -offset 1.8
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 10.0 -offset 1.8
@@ -48,4 +50,31 @@ add_pdn_connect -grid stores_turned -layers {M4 M6}
 
 pdngen
 check_supplies
+
+# Stop unless both nets have an M6 strap along the port buffer rows, joined to the M7 straps above it
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set band_low [expr {[$core yMax] - [ord::microns_to_dbu $port_rows]}]
+foreach name {VDD VSS} {
+    set straps 0
+    set vias 0
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box yMax] <= $band_low || [$box yMin] >= [$core yMax]} continue
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                if {[string match via6_7* [$via getName]]} {
+                    incr vias
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M6" && [$box getDY] >= [ord::microns_to_dbu 0.288]
+                      && [$box getDX] >= [$core dx] / 2} {
+                incr straps
+            }
+        }
+    }
+    if {!$straps || !$vias} {
+        error "flow: the port buffer rows have no M6 strap of $name joined to M7 ($straps straps, $vias vias)"
+    }
+    puts "flow: port buffer rows: $straps M6 straps of $name, $vias vias up to M7"
+}
 write_db $out/2_3_pdn.odb
