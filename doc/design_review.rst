@@ -7,8 +7,10 @@ failure, which the Condor-FTU Specification now fixes, and two (R10 and R19)
 were answered without a change. The last column names the testbench run or the
 layout run that shows the outcome. Rows R28 to R35 come from a review of the
 rebuilt floorplan (taller and narrower slices, the egress SRAMs along the
-strip's south edge under a continuous routing band). Testbench runs are named as they are started, and layout runs
-by their record in ``runs/``.
+strip's south edge under a continuous routing band). Rows R36 to R38 come
+from reading sign-off's reports and the layouts of the rebuilt levels.
+Testbench runs are named as they are started, and layout runs by their record
+in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +346,36 @@ by their record in ``runs/``.
      - minor
      - Corrected in the plan.
      - none needed
+   * - R36
+     - Both grids keep their M5 straps 2 um clear of an SRAM, and the SRAMs'
+       own straps end inside their outline, so the rows in that margin reach
+       the grid only along their rails. One row above a slice SRAM read
+       8.1 mV (1.16%) at the core's edge, 22 um from its nearest strap, and
+       the rows above the top's stores read up to 21 mV on VSS (3.03%) at
+       the clock root buffer there.
+     - serious
+     - The routed-layout repair runs each strap that ends in such a margin on
+       to the SRAM's edge and joins it to the rails there
+       (``flow/grid_eco.tcl``). The grid scripts themselves keep the margin
+       until the levels are rebuilt from their grids.
+     - IR drop in the sign-off runs after the repair (``runs/runs.rst``)
+   * - R37
+     - The slice's tree builder stood a branch buffer at the core's west edge
+       beside an SRAM, 70 um from the 96 flow-table and header registers that
+       it fed through two repeaters. They were clocked 62 ps after the mean,
+       13 of them port registers, which broke the 50 ps port skew.
+     - moderate
+     - The routed-layout repair moves a branch whose registers all lie over
+       40 ps after the mean up its own path, by as few taps as bring it within
+       40 ps (``flow/clock_eco.tcl``); it moves no further, since the repair
+       had timed the paths through those registers on their late clock.
+     - the slice's clock report and sign-off's port skew after the repair
+   * - R38
+     - The routed-layout repair timed the layout on its extraction, which
+       leaves the nets that the repair adds without wire. It split an SRAM
+       output's loads onto two small buffers that drove 50 fF each, and
+       setup read -192.1 ps after routing (slice-eco-6).
+     - serious
+     - The repair times the layout on the global router's guides, as the
+       routing stage did, and the whole level is routed again on them.
+     - the slice's routed-layout repair (``runs/flow_slice_route.rst``)

@@ -1235,11 +1235,21 @@ M6 straps of 0.288 um every 10.8 um, and
 M7, M8 and M9 straps over the whole die, joining each slice on its M6 pins. M7
 repeats every 5.4 um, and M8 and M9, which carry no signals, are 2 um wide
 every 10 um. Over each egress store, M5 straps every 1.35 um join its M4 supply
-rails to the M6 straps. One VSS strap of M6 runs along the middle of the pin
-band and meets the M5 and M7 straps there, since no strap of the 10.8 um
-pattern falls in the band's 1.08 um. The band's VDD rails reach the grid only
-through the M5 straps in the channels, and with 326 um slices that path read
-9.1% in ``top-signoff-5``, so the band needs a VDD strap of its own as well.
+rails to the M6 straps. At this die height the last VSS strap of the 10.8 um
+pattern lies over the pin band's north edge, and one VDD strap of M6 runs
+along the band's middle, so that the band's rails meet the M5 and M7 straps
+through a strap of each net. With a VSS strap in the middle instead, the
+band's VDD rails reached the grid only through the channels' M5 straps, 326 um
+long, and read 9.13% in ``top-signoff-5``. The power grid stage stops unless
+both nets have an M6 strap in the band joined to M7.
+
+Both grids keep their M5 straps 2 um clear of an SRAM, and the SRAMs' own
+straps end inside their outline, so the rows in that margin reach the grid
+only along their rails (review finding R36). The routed-layout repair
+(``flow/grid_eco.tcl``) runs each strap that ends in such a margin on to the
+SRAM's edge and joins it to the rails of its net there, while the level's
+signal wires are taken up.
+
 The top is fed at supply bumps on a 40 um grid for
 each rail, each given to sign-off as source points spread over its pad on M9.
 

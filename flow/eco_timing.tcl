@@ -1,43 +1,35 @@
 # Timing repair on the routed layout
 source flow/common.tcl
 source flow/backend.tcl
-load_built_checkpoint 5_2_route.odb
+# The slice opens its routed layout with the clock tree's touch-ups (flow/eco_clock.tcl)
+load_built_checkpoint [expr {$level eq "flow_slice" ? "5_2_clock.odb" : "5_2_route.odb"}]
 set block [ord::get_db_block]
 
-# Annotate both corners with the routed layout's parasitics, as the routing stage extracted them
-# Extracting in this session would drop the router's patches, and the detailed router then met over
-# 600,000 markers.
-foreach corner $corners {
-    read_spef -corner $corner $out/5_2_route.spef
-}
+# Time the layout on the global router's guides, which the routing stage followed
+# The routed layout's extraction cannot be mixed with estimates for the nets that the repair adds
+# (EST-0104), and with the extraction alone the repair timed its new nets without wire (EST-0027): in
+# slice-eco-6 it split an SRAM output's loads onto two BUFx2 that then drove 48 and 51 fF at a slew
+# of 400 ps, and setup read -192.1 ps after routing. On the guides, setup read -96.5 ps on the slice
+# against -91.2 ps extracted.
+global_route -start_incremental
+estimate_parasitics -global_routing
 
-# Keep each net's pins and each cell's place and master, to find what the repair changes
-proc net_pins {net} {
-    set pins [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]
-    return [lsort [concat $pins [lmap port [$net getBTerms] {$port getName}]]]
-}
-set before {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set before [$net getName] [net_pins $net]
-}
+# Keep each cell's place and master, to find what the repair changes
 set cells {}
 foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # Repair slew and capacitance, then setup, then hold, with the global router following each change
-# The routed wires of every net that changed are taken up and routed again below. repair_design warns
-# that it has no estimated parasitics (EST-0027), and works from the routed ones read above. The slew
-# margin is 20 ps: in slice-signoff-3 a pin repaired with 10 ps on the routing stage's extraction read
-# 322.6 ps against 320 after fill, in the final extraction and in sign-off's alike.
-global_route -start_incremental
+# The routed wires are taken up and laid again below. The slew margin is 20 ps: in slice-signoff-3 a
+# pin repaired with 10 ps on the routing stage's extraction read 322.6 ps against 320 after fill, in
+# the final extraction and in sign-off's alike.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin 10 -skip_buffer_removal
 
 # Legalize only new and resized cells
-# Held in place, the unchanged cells keep their wires, so that the router has fewer nets to route again.
+# Held in place, the unchanged cells keep the places that the routing stage timed.
 set held {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -53,41 +45,34 @@ foreach inst $held {
 }
 global_connect
 
-# Take up the wires of nets whose pins changed or whose cells moved or changed
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [dict get $cells $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] 1
-        }
-    }
-}
+# Route the changed nets again on the global router's guides, then take up every signal wire
+# Routing only the changed nets left 605 markers that 60 passes of the router did not clear
+# (slice-eco-5), since the unchanged wires around them stay where they are. With every wire taken
+# up, the detailed router lays the whole level again on the same guides, as the routing stage does.
+global_route -end_incremental
+set taken 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-        dict set changed $name 1
-    }
-}
-foreach name [dict keys $changed] {
-    set wire [[$block findNet $name] getWire]
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr taken
     }
 }
-puts "eco: [dict size $changed] nets to route again"
-global_route -end_incremental
+puts "eco: $taken signal wires taken up, to be routed again on their guides"
 
-# Route the changed nets and mend the router's markers
-# The router can stop on a pin without an access point (DRT-1231) that the repair did not touch. The
-# wires of that instance's nets are then taken up too, and the route runs again.
+# Run the M5 straps on through the margins beside the SRAMs (flow/grid_eco.tcl)
+source flow/grid_eco.tcl
+extend_straps_to_macros
+
+# Route every signal net on its guide
+# The top's route ends after 20 passes: with the strip's overflow gone, its markers still fell at the
+# routing stage's fifth pass (57, 14 and 9 in top-route-6). Should the router stop on a pin without an access point (DRT-1231), the wires of that instance's
+# nets are taken up and the route runs again.
 for {set attempt 1} {1} {incr attempt} {
     utl::redirectStringBegin
     set failed [catch {detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -drc_report_iter_step 5 \
-        -droute_end_iter [expr {$level eq "flow_slice" ? 64 : 5}] -verbose 1} message]
+        -droute_end_iter [expr {$level eq "flow_slice" ? 64 : 20}] -verbose 1} message]
     set log [utl::redirectStringEnd]
     puts -nonewline $log
     if {!$failed} break

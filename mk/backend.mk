@@ -37,12 +37,12 @@ views-slice: $(foreach corner,$(VIEW_CORNERS),$(SLICE_BUILD)/views/flow_slice_$(
 backend-slice: final-slice views-slice
 
 # Clock tree, global and detailed routing, timing repair on the routed layout, fill and GDS
-# Each level's finish stage starts from the stage named here. The routed-layout repairs stay out of
-# the chain for now: on the rebuilt slice (slice-eco-5) the repair's detailed route stopped on a pin
-# without an access point (DRT-1231), routed those nets again and ended with 605 markers and setup at
-# -197.7 ps, against 0 markers and -91.2 ps before it.
-SLICE_ROUTED_STAGE ?= 5_2_route
-TOP_ROUTED_STAGE ?= 5_2_route
+# Each level's finish stage starts from the stage named here. The slice finishes from its routed-layout
+# repair, which now times on the global router's guides and routes the whole slice again (slice-eco-9:
+# 0 markers, setup -91.9 ps and TNS -3,842 ps against -91.2 and -8,396 ps, clock skew 72 against 107 ps).
+# The top's repair likewise (top-eco-2: 0 markers against 9, setup -23.7 ps against -30.2 ps).
+SLICE_ROUTED_STAGE ?= 5_3_eco
+TOP_ROUTED_STAGE ?= 5_3_eco
 $(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/3_4_place.odb flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/cts.tcl)
 
@@ -52,7 +52,9 @@ $(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/4_1_cts.odb flow/global_route.tcl $(B
 $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/detail_route.tcl)
 
-$(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_2_route.odb flow/eco_timing.tcl $(BACKEND_COMMON)
+$(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_2_route.odb flow/eco_clock.tcl flow/eco_timing.tcl flow/clock_tree.tcl flow/clock_eco.tcl \
+  flow/grid_eco.tcl $(BACKEND_COMMON)
+	$(call backend_stage,flow_slice,flow/eco_clock.tcl)
 	$(call backend_stage,flow_slice,flow/eco_timing.tcl)
 
 $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/$(SLICE_ROUTED_STAGE).odb flow/finish.tcl flow/tidy.tcl $(BACKEND_COMMON)
@@ -109,7 +111,7 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_1_cts.odb flow/global_route.tcl $(TOP_B
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/detail_route.tcl $(TOP_BACKEND_COMMON)
 	$(call backend_stage,condor_ftu,flow/detail_route.tcl,$(SLICE_GRT_DIR))
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/eco_timing.tcl $(TOP_BACKEND_COMMON) $(SLICE_EARLY_VIEWS)
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/eco_timing.tcl flow/grid_eco.tcl $(TOP_BACKEND_COMMON) $(SLICE_EARLY_VIEWS)
 	$(call backend_stage,condor_ftu,flow/eco_timing.tcl,$(SLICE_EARLY_DIR))
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/$(TOP_ROUTED_STAGE).odb flow/finish.tcl flow/tidy.tcl $(SLICE_FINAL_VIEWS) $(SLICE_VIEW_DIR)/flow_slice.gds $(TOP_BACKEND_COMMON)

@@ -151,3 +151,97 @@ pin lost its access point this time. The run took 110 minutes.
 
 The repair is now part of the make chain: each level's finish stage starts from
 ``5_3_eco``.
+
+Routed-layout repair of the rebuilt slice, runs slice-eco-6 to slice-eco-9
+---------------------------------------------------------------------------
+
+All four start from ``slice-route-2`` (0 markers, setup -91.2 ps at SS) with
+8 threads. In each, every signal wire is taken up after the repair and the
+whole slice is routed again on the global router's guides, since routing only
+the changed nets had stalled at 605 markers (``slice-eco-5``).
+
+``slice-eco-6`` timed the repair on the routing stage's extraction, as the
+earlier runs did. The router ended with 0 markers, but setup read -192.1 ps
+after extraction: the repair had split the loads of an SRAM output
+(``rd_out[46]``) onto two BUFx2 whose new nets it timed without wire
+(EST-0027), and they drove 47.9 and 50.7 fF at a slew of about 400 ps.
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 211 slew violations.
+   [INFO RSZ-0038] Inserted 195 buffers in 172 nets.
+   [INFO RSZ-0032] Inserted 215 hold buffers.
+   eco: 46079 signal wires taken up, to be routed again on their guides
+   5_3_eco: 0 routing markers left
+   5_3_eco: slow setup -192.1 tns -2023.6 hold 12.1 hold_tns 0.0; fast setup 157.3 tns 0.0 hold 1.4 hold_tns 0.0
+
+``slice-eco-7`` and ``slice-eco-8`` timed the repair on the global router's
+guides. The first also read the extraction on top (EST-0104, inconsistent
+parasitics), and the second edited the clock tree in the same session as the
+repair (EST-0104 again); both stopped at ``repair_design``. Run in a session
+of its own on the routed slice, the same estimate gave setup -96.5 ps against
+-91.2 ps extracted, and ``repair_design`` ran.
+
+``slice-eco-9`` (flow of this commit) first edits the clock tree in a session
+of its own (``flow/eco_clock.tcl``): the branch of 96 registers that the tree
+builder fed 63 ps after the mean moves up two taps, to about 24 ps after it
+(review finding R37). The repair then times on the guides, the wires are taken
+up, the M5 straps are run on through the margins beside the SRAMs (R36), and
+the slice is routed again:
+
+.. code-block:: text
+
+   flow: clock branch wire10221 (96 registers +63.0 ps off the mean) moved to clknet_4_3_0_clk, about +24.1 ps off
+   [INFO RSZ-0034] Found 136 slew violations.
+   [INFO RSZ-0038] Inserted 197 buffers in 105 nets.
+   [INFO RSZ-0094] Found 51 endpoints with setup violations.   (WNS +5.1 ps on the guides after repair)
+   [INFO RSZ-0032] Inserted 37 hold buffers.
+   eco: 46715 signal wires taken up, to be routed again on their guides
+   grid: 112 M5 straps run on to their SRAM's edge, 441 via stacks added to the rails there
+   [INFO DRT-0199]   Number of violations = 16941.   (pass 0, 14 min)
+   [INFO DRT-0199]   Number of violations = 0.       (pass 6)
+   5_3_eco: 0 routing markers left
+   5_3_eco: clock slow insertion 419-491 mean 447 skew 72 slew 98 ps; fast insertion 251-305 mean 272 skew 54 slew 93 ps
+   5_3_eco: slow setup -91.9 tns -3841.6 hold 18.1 hold_tns 0.0; fast setup 119.1 tns 0.0 hold -0.5 hold_tns -0.5
+
+An OpenROAD drop analysis of the routed slice in a scratch session, before
+and after the strap touch-up alone, read 1.70% and 0.80% on VDD (this
+estimate reads higher than sign-off's, which gave 1.16% before).
+
+.. list-table:: The flow's own figures, extracted wires
+   :header-rows: 1
+
+   * - Figure
+     - slice-route-2 (5_2_route)
+     - slice-eco-9 (5_3_eco)
+   * - Setup WNS and TNS at SS
+     - -91.2 ps, -8,395.5 ps
+     - -91.9 ps, -3,841.6 ps
+   * - Hold WNS at FF
+     - +2.9 ps
+     - -0.5 ps (one endpoint)
+   * - Clock skew at SS
+     - 107 ps (419 to 526 ps)
+     - 72 ps (419 to 491 ps)
+   * - Worst clock slew at SS (any tree pin)
+     - 72 ps
+     - 98 ps at ``clkbuf_sram_0/A``
+   * - Cells
+     - 49,331
+     - 49,570
+   * - Router markers
+     - 0
+     - 0
+
+The repair met setup on the guides (+5.1 ps) and lost it in the new route.
+The worst path after it is the register read mux, ``class_word[0]`` to
+``read_stage[23]`` at -91.9 ps, through four BUFx2 of fanout 10 (slews up to
+205 ps) and an OR3x1 that drives 22.2 fF to the flop; in ``slice-signoff-4``
+the same endpoint read -58.6 ps. The SRAM's clock buffer ``clkbuf_sram_0``
+(at 21.4, 155.3 um, beside the SRAM's clock pin) is fed from
+``clkbuf_5_7__f_clk`` at the core's west edge (3.1, 70.3 um), 103 um away
+without a repeater, and now meets a 98 ps slew at its input against 72 ps
+before; the own clock check failed at the same pin before (68.4 ps at TT).
+The tree's SRAM branches are hung by arrival alone (``hang_branches`` in
+``flow/clock_tree.tcl``), with no repeater on a long feed. The slice's chain now
+finishes from this stage (``SLICE_ROUTED_STAGE = 5_3_eco``).
