@@ -1364,6 +1364,28 @@ Derived sizes) and frozen with the rebuild:
      - 315.792 x 382.86 um
      - 120,904 um2
 
+Closing the routed levels
+=========================
+
+Each level finishes in three steps after its detailed route.
+
+- The routed-layout repair (``flow/eco_timing.tcl``) times the layout on the
+  global router's guides, repairs slew, capacitance, setup and hold, takes up
+  every signal wire and routes the level again on its guides. Routing only the
+  changed nets stalled at 605 markers, and timing on the extraction left the
+  repair's new nets without wire. In the slice, a session before the repair
+  moves late clock branches up (``flow/eco_clock.tcl``, review finding R37),
+  and at both levels the M5 straps are run on to the SRAMs' edges while the
+  wires are up (``flow/grid_eco.tcl``, R36).
+- In the slice, a threshold swap (``flow/vt_stage.tcl``) then works on the
+  extracted layout. Cells on the paths that still fail setup take the SLVT
+  flavour of their own cell, and cells on failing hold paths a slower one
+  where setup keeps 20 ps. An SLVT cell has the same outline and pins, so no
+  cell moves and no wire changes. SLVT is held under the 28% limit by the
+  project's share check. Clock buffers whose sinks see more than 60 ps at the
+  slow corner take SLVT as well.
+- Fill, GDS and the final extraction (``flow/finish.tcl``).
+
 Sign-off and the late change
 ============================
 

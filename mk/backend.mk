@@ -12,12 +12,17 @@ SLICE_GRT_DIR := $(SLICE_BUILD)/views_grt
 SLICE_GRT_VIEWS := $(foreach corner,slow typical fast,$(SLICE_GRT_DIR)/flow_slice_$(corner).lib)
 VIEW_CORNERS := slow typical fast
 
+# Threshold flavours from the slice's threshold swap on (flow/vt_stage.tcl): its stages and every
+# session that opens its database after it read SLVT too
+SLICE_VT := LVT RVT SLVT
+
 # Run one back-end stage of a level at both corners, logging beside its checkpoint and timing it
-# A third argument names the slice views that the top reads, the final ones by default.
+# A third argument names the slice views that the top reads, the final ones by default, and a fourth
+# the threshold flavours, LVT and RVT by default.
 define backend_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	@echo "flow: $(1) $(notdir $(basename $(2)))"
-	set -o pipefail; start=$$(date +%s); \
+	set -o pipefail; start=$$(date +%s); $(if $(4),VT_LIST="$(4)") \
 	LEVEL=$(1) THREADS=$(BACKEND_THREADS) CORNERS="$(BACKEND_CORNERS)" SLICE_VIEWS=$(if $(3),$(3),$(SLICE_VIEW_DIR)) ROUTED_STAGE=$(if $(filter flow_slice,$(1)),$(SLICE_ROUTED_STAGE),$(TOP_ROUTED_STAGE)) \
 	QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -gui -threads $(BACKEND_THREADS) $(2) 2>&1 \
@@ -41,7 +46,8 @@ backend-slice: final-slice views-slice
 # repair, which now times on the global router's guides and routes the whole slice again (slice-eco-9:
 # 0 markers, setup -91.9 ps and TNS -3,842 ps against -91.2 and -8,396 ps, clock skew 72 against 107 ps).
 # The top's repair likewise (top-eco-2: 0 markers against 9, setup -23.7 ps against -30.2 ps).
-SLICE_ROUTED_STAGE ?= 5_3_eco
+# The slice then swaps cells on its failing paths to SLVT on the extracted layout (flow/vt_stage.tcl).
+SLICE_ROUTED_STAGE ?= 5_4_vt
 TOP_ROUTED_STAGE ?= 5_3_eco
 $(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/3_4_place.odb flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/cts.tcl)
@@ -57,8 +63,11 @@ $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_2_route.odb flow/eco_clock.tcl flow
 	$(call backend_stage,flow_slice,flow/eco_clock.tcl)
 	$(call backend_stage,flow_slice,flow/eco_timing.tcl)
 
+$(SLICE_BUILD)/5_4_vt.odb: $(SLICE_BUILD)/5_3_eco.odb flow/vt_stage.tcl flow/vt_swap.tcl flow/grid_cleanup.tcl flow/grid_eco.tcl $(BACKEND_COMMON)
+	$(call backend_stage,flow_slice,flow/vt_stage.tcl,,$(SLICE_VT))
+
 $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/$(SLICE_ROUTED_STAGE).odb flow/finish.tcl flow/tidy.tcl $(BACKEND_COMMON)
-	$(call backend_stage,flow_slice,flow/finish.tcl)
+	$(call backend_stage,flow_slice,flow/finish.tcl,,$(SLICE_VT))
 
 $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_BUILD)/6_final.v: $(SLICE_BUILD)/6_final.gds ;
 
@@ -66,7 +75,7 @@ $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_BUILD)/6_final.v:
 $(SLICE_BUILD)/views/flow_slice_%.lib: $(SLICE_BUILD)/6_final.gds flow/views.tcl $(BACKEND_COMMON)
 	@mkdir -p $(SLICE_BUILD)/views
 	@echo "flow: flow_slice views, $* corner"
-	set -o pipefail; LEVEL=flow_slice THREADS=$(BACKEND_THREADS) CORNERS=$* \
+	set -o pipefail; LEVEL=flow_slice THREADS=$(BACKEND_THREADS) CORNERS=$* VT_LIST="$(SLICE_VT)" \
 	    openroad -exit -no_init -threads $(BACKEND_THREADS) flow/views.tcl 2>&1 \
 	    | tee $(SLICE_BUILD)/logs/views_$*.log | { grep -E '^(views|Error|\[ERROR)' || true; }
 

@@ -110,7 +110,7 @@ define eco_stage
 	@ln -sfn $(CURDIR)/constraints $(ECO_LAYOUT)/constraints
 	@echo "eco: flow_slice $(notdir $(basename $(1)))$(if $(2), $(2))"
 	set -o pipefail; start=$$(date +%s); cd $(ECO_LAYOUT) && \
-	LEVEL=flow_slice THREADS=$(ECO_THREADS) CORNERS="$(if $(2),$(2),$(BACKEND_CORNERS))" ROUTED_STAGE=5_3_eco \
+	LEVEL=flow_slice THREADS=$(ECO_THREADS) CORNERS="$(if $(2),$(2),$(BACKEND_CORNERS))" ROUTED_STAGE=5_3_eco VT_LIST="$(SLICE_VT)" \
 	ECO_FROZEN_DB=$(abspath $(ECO_FROZEN_DB)) ECO_FROZEN_SPEF=$(abspath $(ECO_FROZEN_SPEF)) \
 	ECO_FROZEN_NETLIST=$(abspath $(ECO_FROZEN_NETLIST)) ECO_PATCHED_NETLIST=$(abspath $(ECO_PATCHED_NETLIST)) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui -threads $(ECO_THREADS) $(1) 2>&1 \

@@ -21,7 +21,7 @@ HANDOFF_ECO_FILES := $(call handoff_files,$(HANDOFF_ECO),flow_slice)
 define handoff_views
 	@mkdir -p $(3) $(HANDOFF)/logs
 	@echo "handoff: $(notdir $(3)) $(4) view"
-	set -o pipefail; LEVEL=$(1) CORNERS=$(4) THREADS=$(HANDOFF_THREADS) HANDOFF_SOURCE=$(2) HANDOFF_DIR=$(3) \
+	set -o pipefail; LEVEL=$(1) CORNERS=$(4) THREADS=$(HANDOFF_THREADS) HANDOFF_SOURCE=$(2) HANDOFF_DIR=$(3) VT_LIST="$(SLICE_VT)" \
 	SLICE_VIEWS=$(SLICE_VIEW_DIR) openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff.tcl 2>&1 \
 	    | tee $(HANDOFF)/logs/$(notdir $(3))_$(4).log | { grep -E '^(handoff|Error|\[ERROR)' || true; }
 endef

@@ -338,3 +338,52 @@ fell from -197.7 to -265.9 ps at SS, the new port compares into
 ``frame_control[0]`` being the worst path; the repair then read the frozen SPEF
 and did not see the new nets. The stage now repairs on placement estimates,
 fenced to the changed logic; that version has not been routed.
+
+The top rebuilt from its grid, runs top-place-8 to top-eco-2
+-------------------------------------------------------------
+
+``flow/pdn_top.tcl`` of commit 7d4f969 puts a VDD strap of M6 along the port
+buffer rows, where ``top-signoff-5`` read 9.13% on VDD; the grid's last VSS
+strap already lies over the rows' north edge. The stage now stops unless both
+nets have an M6 strap there joined to M7:
+
+.. code-block:: text
+
+   flow: port buffer rows: 1 M6 straps of VDD, 58 vias up to M7
+   flow: port buffer rows: 1 M6 straps of VSS, 58 vias up to M7
+
+Placement, tree and global route came out as in ``top-place-7``,
+``top-cts-9`` and ``top-grt-10`` (the strap only swaps a net). The detailed
+route, on the slice's global-route views, left 9 markers after its fifth pass,
+still falling:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 57.     (pass 3)
+   [INFO DRT-0199]   Number of violations = 14.     (pass 4)
+   [INFO DRT-0199]   Number of violations = 9.      (pass 5)
+   5_2_route: clock slow insertion 684-816 mean 709 skew 132 slew 99 ps; fast insertion 415-484 mean 429 skew 70 slew 62 ps
+   5_2_route: slow setup -30.2 tns -170.7 hold 23.1 hold_tns 0.0; fast setup 210.3 tns 0.0 hold 4.1 hold_tns 0.0
+
+The routed-layout repair (``top-eco-2``, flow of commit 39dce05, 6 threads)
+timed the top on the global router's guides with the views of the routed
+slice before its repair (``slice-route-2``), took up every signal wire, ran the
+M5 straps on to the stores' edges (review finding R36) and routed the top again
+with up to 20 passes:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 208 slew violations.
+   [INFO RSZ-0094] Found 13 endpoints with setup violations.     (WNS -24.8 ps on the guides after repair, at u_slice3/mac_tvalid)
+   [INFO RSZ-0046] Found 442 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 437 hold buffers.
+   eco: 33558 signal wires taken up, to be routed again on their guides
+   grid: 51 M5 straps run on to their SRAM's edge, 204 via stacks added to the rails there
+   5_3_eco: 0 routing markers left
+   5_3_eco: clock slow insertion 682-811 mean 708 skew 129 slew 99 ps; fast insertion 413-482 mean 428 skew 69 slew 61 ps
+   5_3_eco: slow setup -23.7 tns -79.3 hold 23.6 hold_tns 0.0; fast setup 222.7 tns 0.0 hold 5.5 hold_tns 0.0
+
+The setup misses left are the MAC valid inputs into the slices, where the
+slice's timing view asks for the whole 450 ps input budget and the top's port
+buffer and wire add to it. The top's chain now finishes from this stage
+(``TOP_ROUTED_STAGE = 5_3_eco``).

@@ -245,3 +245,28 @@ before; the own clock check failed at the same pin before (68.4 ps at TT).
 The tree's SRAM branches are hung by arrival alone (``hang_branches`` in
 ``flow/clock_tree.tcl``), with no repeater on a long feed. The slice's chain now
 finishes from this stage (``SLICE_ROUTED_STAGE = 5_3_eco``).
+
+Threshold swap, run slice-vt-1
+------------------------------
+
+``flow/vt_stage.tcl`` on ``slice-eco-9`` with its extraction, 8 threads. It
+first takes back the shapes that the strap touch-up of commit 39dce05 had laid
+on the SRAMs' own straps (the 3 shorts and 8 M5 markers of
+``slice-signoff-5``), then swaps:
+
+.. code-block:: text
+
+   grid: 366 shapes laid on the SRAMs' own straps taken back
+   vt: clock buffer clkbuf_5_7__f_clk to BUFx16f_ASAP7_75t_SL, slew 97.8 ps at clkbuf_sram_0/A
+   vt: clock buffer clkbuf_3_2_0_u_slice_regs.g_class\[0\].active_clk to BUFx12f_ASAP7_75t_SL, slew 67.9 ps at class_rule0[28]_reg/CLK
+   vt: round 1, 207 failing paths, 1008 cells to SLVT; setup -4.0 ps, hold -6.1 ps at FF, 18.1 ps at SS
+   vt: round 2, 2 failing paths, 13 cells to SLVT; setup 0.1 ps, hold -6.1 ps at FF, 18.1 ps at SS
+   vt: hold round 1, 7 failing paths, 28 cells slower; setup 0.1 ps, hold 0.6 ps at FF
+   vt: 1001 SLVT cells of 46406 (2.2%)
+   5_4_vt: slow setup 0.1 tns 0.0 hold 18.1 hold_tns 0.0; fast setup 140.1 tns 0.0 hold 0.6 hold_tns 0.0
+   6_final: slow setup 0.1 tns 0.0 hold 18.1 hold_tns 0.0; fast setup 140.1 tns 0.0 hold 0.6 hold_tns 0.0
+
+The stage took 144 s. The slow clock slew at ``clkbuf_sram_0/A`` stays at
+96 ps, since it comes from the 103 um feed wire; the flow's setup and hold
+margins after the swap are 0.1 and 0.6 ps, so sign-off's own extraction
+decides them.

@@ -162,3 +162,36 @@ that has not had its routed-layout repair. The drop on VDD rose with the
 slice's height: the grid of 5.4 um M5 and M6 straps was kept, and the worst
 node lies at the west edge beside the upper table SRAM. The M4 row in
 ``signoff/pending`` was removed.
+
+Run slice-signoff-5
+-------------------
+
+``signoff`` 1.6d with 4 cores on ``slice-final-4``: the slice finished from
+its routed-layout repair ``slice-eco-9`` (flow of commit 39dce05), recorded in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL flow_slice (not signed off): 21 passed; failed: routing, ir, drc, slack;
+   open: rtl, clocks, electrical
+   fail shorts: 3 shorts: VDD to the obstruction of u_flow_table.g_sram[0].u_sram.u_macro on M4
+     at 16.852 156.636 um, VDD to ... g_sram[2] ... at 68.820 156.636 um, VSS to ... u_stats_unit ... at 68.298 70.428 um
+   fail pending/drop/VDD: nothing fails under the pending row flow_slice:ir:drop/VDD: remove the row
+   fail rule/M5.S.1: 8 of 'Min. horizontal spacing between M5 : 24nm' at (63.17, 71.64) ...
+   fail output_setup/func/SS: -0.000631 ns, vrd_frame[1]_reg/QN to vrd_frame[1]
+   fail hold/func/FF: -0.000519 ns, ... sweep_survivor[0][20]_reg/QN to ... g_sram[0] ... wd_in[84]
+   fail setup/func/SS: -0.0919 ns, u_slice_regs.class_word[0]_reg/QN to u_slice_regs.read_stage[23]_reg/D;
+     200 of 13914 endpoints miss, by 3.841 ns in all
+   fail slew/func/SS: 31 pins over; worst _62987_/C 0.621 ns (at most 0.32)
+   fail slew/func/TT: 64.055 ps (at most 60), class_rule0[28]_reg/CLK; 12 of 6568 pins over
+
+Against ``slice-signoff-4``: the drop on VDD passes (the rows beside the SRAMs
+now meet the straps, review finding R36), port skew passes at every corner
+(the late branch moved up, R37), slew pins fell from 210 to 31, and setup TNS
+from about -8.4 to -3.8 ns. The three shorts and eight M5 spacing markers are
+the strap touch-up's own: it also ran on the straps of the SRAMs' own grid,
+which end inside the gap between stacked SRAMs, and copied via stacks from
+inside an SRAM. The 31 slew pins are the loads of three nets that the repair
+split off SRAM outputs (``split16130``, ``split16133``, ``split16134``,
+BUFx6f, fanout 10 and 11 over 149 to 168 um), which the global router's
+estimate had passed.

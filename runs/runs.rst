@@ -867,3 +867,146 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - -
      - -
      - condor_ftu_route.rst
+   * - top-place-8
+     - top
+     - 160d911, 7d4f969
+     - the top rebuilt from its power grid, whose M6 strap along the port buffer rows is now VDD; placement as in top-place-7
+     - +3.6 (SS)
+     - 0.0
+     - +20.3 (SS)
+     - -
+     - -
+     - -
+     - condor_ftu_route.rst
+   * - top-cts-10
+     - top
+     - 160d911, 7d4f969
+     - clock tree on slice-grt views (as top-cts-9): slice pins within 1 ps, top insertion 680 to 800 ps
+     - -31.4 (SS)
+     - -180.3
+     - +13.5 (SS), +6.4 (FF)
+     - -
+     - -
+     - -
+     - condor_ftu_route.rst
+   * - top-grt-11
+     - top
+     - 160d911, 7d4f969
+     - global route and repair on top-cts-10
+     - -38.7 (SS)
+     - -197.4
+     - +28.8 (SS), +10.0 (FF)
+     - not reported
+     - -
+     - -
+     - condor_ftu_route.rst
+   * - top-route-6
+     - top
+     - 160d911, 7d4f969
+     - detailed route of top-grt-11 (5 passes)
+     - -30.2 (SS)
+     - -170.7
+     - +23.1 (SS), +4.1 (FF)
+     - -
+     - 9
+     - -
+     - condor_ftu_route.rst
+   * - slice-eco-6
+     - slice
+     - 76f25e6, 7d4f969
+     - routed-layout repair on slice-route-2 timed on the extraction, every wire taken up and routed again: split SRAM loads on BUFx2 timed without wire; not used
+     - -192.1 (SS)
+     - -2,023.6
+     - +12.1 (SS), +1.4 (FF)
+     - -
+     - 0
+     - -
+     - flow_slice_route.rst
+   * - slice-eco-7
+     - slice
+     - 76f25e6, 7d4f969
+     - repair on the guides with the extraction read on top: stopped at repair_design (EST-0104)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - flow_slice_route.rst
+   * - slice-eco-8
+     - slice
+     - 76f25e6, 7d4f969
+     - repair on the guides after clock edits in the same session: stopped at repair_design (EST-0104)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - flow_slice_route.rst
+   * - slice-eco-9
+     - slice
+     - 76f25e6, 39dce05
+     - clock branch moved up (flow/eco_clock.tcl), repair on the guides, every wire routed again, M5 straps run on to the SRAMs' edges; skew 72 ps
+     - -91.9 (SS)
+     - -3,841.6
+     - +18.1 (SS), -0.5 (FF)
+     - -
+     - 0
+     - -
+     - flow_slice_route.rst
+   * - top-eco-2
+     - top
+     - 160d911, 39dce05
+     - repair of top-route-6 on the guides with slice-route-2's views, every wire routed again (20 passes), M5 straps run on to the stores' edges
+     - -23.7 (SS)
+     - -79.3
+     - +23.6 (SS), +5.5 (FF)
+     - -
+     - 0
+     - -
+     - condor_ftu_route.rst
+   * - slice-final-4
+     - slice
+     - 76f25e6, 39dce05
+     - fill, GDS and extraction of slice-eco-9
+     - -91.9 (SS)
+     - -3,841.6
+     - +18.1 (SS), -0.5 (FF)
+     - -
+     - 0
+     - -
+     - flow_slice_route.rst
+   * - slice-signoff-5
+     - slice
+     - 76f25e6, 39dce05
+     - whole sign-off of slice-final-4, recorded (FAIL: routing 3 shorts and drc 8 M5.S.1 from the strap touch-up on the SRAMs' own straps, slack, a stale ir row; open: rtl, clocks 64.1 ps TT slew, electrical 31 slew pins); IR and port skew pass
+     - -91.9 (SS)
+     - -3,841
+     - -0.5 (FF)
+     - -
+     - 3 shorts, DRC 8 markers
+     - 23,812 (die)
+     - flow_slice_signoff.rst
+   * - slice-vt-1
+     - slice
+     - 76f25e6, this commit
+     - threshold swap on slice-eco-9's extraction: 366 touch-up shapes on the SRAMs' own straps taken back, 2 clock buffers and 1,021 cells to SLVT, 28 cells slower for hold; SLVT 2.2%
+     - +0.1 (SS)
+     - 0.0
+     - +18.1 (SS), +0.6 (FF)
+     - -
+     - -
+     - -
+     - flow_slice_route.rst
+   * - slice-final-5
+     - slice
+     - 76f25e6, this commit
+     - fill, GDS and extraction of slice-vt-1
+     - +0.1 (SS)
+     - 0.0
+     - +18.1 (SS), +0.6 (FF)
+     - -
+     - -
+     - -
+     - flow_slice_route.rst

@@ -18,16 +18,16 @@ condor_ftu,wire_length_um,320898
 flow_slice,bench_cycles,8738
 flow_slice,bench_lookup_mpps,333.3
 flow_slice,bench_verdict_latency_cycles,8
-flow_slice,cell_area_um2,6197.68
+flow_slice,cell_area_um2,6230
 flow_slice,core_area_um2,22106.5
 flow_slice,die_area_um2,23812.3
 flow_slice,excepted_endpoints,4
 flow_slice,exceptions,4
-flow_slice,hold_slack_ns,0.002881
+flow_slice,hold_slack_ns,-0.000519
 flow_slice,max_delays_ns,0.5
 flow_slice,period_ns,1
-flow_slice,power_mw,45.3871
-flow_slice,setup_slack_ns,-0.091202
+flow_slice,power_mw,45.427
+flow_slice,setup_slack_ns,-0.0919
 flow_slice,synth_cells,37225
 flow_slice,timed_endpoints,28506
-flow_slice,wire_length_um,514576
+flow_slice,wire_length_um,513413

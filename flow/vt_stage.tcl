@@ -1,0 +1,39 @@
+# Threshold swap on the routed, repaired slice (flow/vt_swap.tcl)
+# The shapes that the repair's strap touch-up laid on the SRAMs' own straps are taken back first
+# (flow/grid_cleanup.tcl). Clock buffers whose sinks see a slow slew take SLVT. Cells on the paths that still fail setup on the extracted layout take the SLVT flavour of their own
+# cell, and cells on failing hold paths then take a slower flavour where setup keeps 20 ps. No cell
+# moves and no wire changes, so the repaired layout's extraction times the result. The stage runs with
+# SLVT among the flavours, as do the finish and view stages after it; the project's SLVT share
+# check (checks/slvt_share.py) holds the share to 28% of the level's cells.
+source flow/common.tcl
+source flow/backend.tcl
+load_built_checkpoint 5_3_eco.odb
+foreach corner $corners {
+    read_spef -corner $corner $out/5_3_eco.spef
+}
+source flow/vt_swap.tcl
+source flow/grid_cleanup.tcl
+remove_macro_strap_extensions
+report_corners 5_4_before
+# Sign-off bounds the clock slew at 60 ps at the typical corner, which read 0.94 of the slow corner's
+# at the pin that broke it (64.1 ps at TT in slice-signoff-5)
+puts "vt: [swap_slow_clock_buffers 60] clock buffers to SLVT"
+set swapped [swap_failing_paths 6]
+puts "vt: [dict size $swapped] cells to SLVT"
+puts "vt: [mend_hold_paths $swapped 6 20] cells to a slower flavour for hold"
+set slvt 0
+set total 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAP|FILL|DECAP)} [$master getName]]} continue
+    incr total
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+puts [format "vt: %d SLVT cells of %d (%.1f%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
+write_db $out/5_4_vt.odb
+file copy -force $out/5_3_eco.spef $out/5_4_vt.spef
+report_clock_tree 5_4_vt
+report_corners 5_4_vt
+report_worst_paths 5_4_vt
