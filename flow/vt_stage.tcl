@@ -1,4 +1,4 @@
-# Threshold swap on the routed, repaired slice (flow/vt_swap.tcl)
+# Threshold swap on a routed, repaired level (flow/vt_swap.tcl); the top times its slices on their final views
 # The shapes that the repair's strap touch-up laid on the SRAMs' own straps are taken back first
 # (flow/grid_cleanup.tcl). Clock buffers whose sinks see a slow slew take SLVT. Cells on the paths that still fail setup on the extracted layout take the SLVT flavour of their own
 # cell, and cells on failing hold paths then take a slower flavour where setup keeps 20 ps. No cell

@@ -46,9 +46,10 @@ backend-slice: final-slice views-slice
 # repair, which now times on the global router's guides and routes the whole slice again (slice-eco-9:
 # 0 markers, setup -91.9 ps and TNS -3,842 ps against -91.2 and -8,396 ps, clock skew 72 against 107 ps).
 # The top's repair likewise (top-eco-2: 0 markers against 9, setup -23.7 ps against -30.2 ps).
-# The slice then swaps cells on its failing paths to SLVT on the extracted layout (flow/vt_stage.tcl).
+# Each level then swaps cells on its failing paths to SLVT on the extracted layout (flow/vt_stage.tcl);
+# top-final-5 read -24.0 ps of setup at SS without it, on the final slice views.
 SLICE_ROUTED_STAGE ?= 5_4_vt
-TOP_ROUTED_STAGE ?= 5_3_eco
+TOP_ROUTED_STAGE ?= 5_4_vt
 $(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/3_4_place.odb flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/cts.tcl)
 
@@ -123,8 +124,12 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/detail_route.tcl $(TOP
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/eco_timing.tcl flow/grid_eco.tcl $(TOP_BACKEND_COMMON) $(SLICE_EARLY_VIEWS)
 	$(call backend_stage,condor_ftu,flow/eco_timing.tcl,$(SLICE_EARLY_DIR))
 
+$(TOP_BUILD)/5_4_vt.odb: $(TOP_BUILD)/5_3_eco.odb flow/vt_stage.tcl flow/vt_swap.tcl flow/grid_cleanup.tcl flow/grid_eco.tcl \
+  $(SLICE_FINAL_VIEWS) $(TOP_BACKEND_COMMON)
+	$(call backend_stage,condor_ftu,flow/vt_stage.tcl,,$(SLICE_VT))
+
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/$(TOP_ROUTED_STAGE).odb flow/finish.tcl flow/tidy.tcl $(SLICE_FINAL_VIEWS) $(SLICE_VIEW_DIR)/flow_slice.gds $(TOP_BACKEND_COMMON)
-	$(call backend_stage,condor_ftu,flow/finish.tcl)
+	$(call backend_stage,condor_ftu,flow/finish.tcl,,$(SLICE_VT))
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.gds ;
 

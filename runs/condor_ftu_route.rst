@@ -387,3 +387,21 @@ The setup misses left are the MAC valid inputs into the slices, where the
 slice's timing view asks for the whole 450 ps input budget and the top's port
 buffer and wire add to it. The top's chain now finishes from this stage
 (``TOP_ROUTED_STAGE = 5_3_eco``).
+
+Finished with the slice's final views, top-final-5 read -24.0 ps of setup at SS
+(8 endpoints, ``u_slice3/vrd_frame[1]`` into the egress unit). The threshold
+swap of ``flow/vt_stage.tcl`` on the top's extraction (``top-vt-1``, 6
+threads, 84 s) fixed it:
+
+.. code-block:: text
+
+   grid: 0 shapes laid on the SRAMs' own straps taken back
+   vt: 19 clock buffers to SLVT
+   vt: round 1, 7 failing paths, 75 cells to SLVT; setup 3.6 ps, hold 5.5 ps at FF, 26.8 ps at SS
+   vt: 94 SLVT cells of 31521 (0.3%)
+   6_final: clock slow insertion 682-798 mean 708 skew 116 slew 88 ps; fast insertion 413-478 mean 428 skew 64 slew 59 ps
+   6_final: slow setup 3.6 tns 0.0 hold 26.8 hold_tns 0.0; fast setup 232.7 tns 0.0 hold 5.5 hold_tns 0.0
+
+The clock buffers took SLVT where their sinks saw more than 60 ps at the slow
+corner, among them the stores' clock buffers (68 to 70 ps at the stores'
+``rclk``); the worst slow clock slew fell from 99 to 88 ps.

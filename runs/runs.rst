@@ -990,7 +990,7 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - flow_slice_signoff.rst
    * - slice-vt-1
      - slice
-     - 76f25e6, this commit
+     - 76f25e6, 6c01e56
      - threshold swap on slice-eco-9's extraction: 366 touch-up shapes on the SRAMs' own straps taken back, 2 clock buffers and 1,021 cells to SLVT, 28 cells slower for hold; SLVT 2.2%
      - +0.1 (SS)
      - 0.0
@@ -1001,7 +1001,7 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - flow_slice_route.rst
    * - slice-final-5
      - slice
-     - 76f25e6, this commit
+     - 76f25e6, 6c01e56
      - fill, GDS and extraction of slice-vt-1
      - +0.1 (SS)
      - 0.0
@@ -1010,3 +1010,36 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - -
      - -
      - flow_slice_route.rst
+   * - top-final-5
+     - top
+     - 160d911, 39dce05
+     - fill, GDS and extraction of top-eco-2 with slice-final-5's views
+     - -24.0 (SS)
+     - -43.3
+     - +23.6 (SS), +5.5 (FF)
+     - -
+     - 0
+     - -
+     - condor_ftu_route.rst
+   * - top-vt-1
+     - top
+     - 160d911, this commit
+     - threshold swap on top-eco-2's extraction with slice-final-5's views: 19 clock buffers and 75 cells to SLVT (0.3%)
+     - +3.6 (SS)
+     - 0.0
+     - +26.8 (SS), +5.5 (FF)
+     - -
+     - -
+     - -
+     - condor_ftu_route.rst
+   * - top-final-6
+     - top
+     - 160d911, this commit
+     - fill, GDS and extraction of top-vt-1
+     - +3.6 (SS)
+     - 0.0
+     - +26.8 (SS), +5.5 (FF)
+     - -
+     - 0
+     - -
+     - condor_ftu_route.rst
