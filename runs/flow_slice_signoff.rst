@@ -195,3 +195,27 @@ inside an SRAM. The 31 slew pins are the loads of three nets that the repair
 split off SRAM outputs (``split16130``, ``split16133``, ``split16134``,
 BUFx6f, fanout 10 and 11 over 149 to 168 um), which the global router's
 estimate had passed.
+
+Run slice-signoff-6
+-------------------
+
+``signoff`` 1.6d with 4 cores on ``slice-final-5``: the routed-layout repair
+``slice-eco-9`` and the threshold swap ``slice-vt-1`` (flow of commit
+6c01e56), recorded in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL flow_slice (not signed off): 23 passed; failed: ir, slack; open: rtl, clocks, electrical
+   fail pending/setup/*: nothing fails under the pending row flow_slice:slack:setup/*: remove the row
+   fail pending/drop/VDD: nothing fails under the pending row flow_slice:ir:drop/VDD: remove the row
+   fail slew/func/SS: 31 pins over; worst _62987_/C 0.621 ns (at most 0.32)
+   fail slew/func/TT: 62.812 ps (at most 60), class_rule0[28]_reg/CLK; 12 of 6568 pins over
+   PASS routing, drc, lvs, equiv, gatesim, power, mutants, coverage, goals
+
+Setup and hold pass at every corner in both modes (setup +0.065 ps at SS,
+``g_sram[2]`` ``rd_out[35]`` into the flow table; hold +0.6 ps at FF; 45.5 mW), the drop is 0.42% on VDD
+and 0.37% on VSS, and routing and DRC pass again with the touch-up's shapes on
+the SRAMs' own straps taken back. The two failed checks are only the pending
+rows that nothing fails under any more; they were removed. What remains open:
+the 31 slew pins of the three split nets, the clock slew of one gated leaf at
+TT (62.8 ps), and the rtl check's register matching.

@@ -1023,7 +1023,7 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - condor_ftu_route.rst
    * - top-vt-1
      - top
-     - 160d911, this commit
+     - 160d911, b302fa8
      - threshold swap on top-eco-2's extraction with slice-final-5's views: 19 clock buffers and 75 cells to SLVT (0.3%)
      - +3.6 (SS)
      - 0.0
@@ -1034,7 +1034,7 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - condor_ftu_route.rst
    * - top-final-6
      - top
-     - 160d911, this commit
+     - 160d911, b302fa8
      - fill, GDS and extraction of top-vt-1
      - +3.6 (SS)
      - 0.0
@@ -1043,3 +1043,14 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 0
      - -
      - condor_ftu_route.rst
+   * - slice-signoff-6
+     - slice
+     - 76f25e6, 6c01e56
+     - whole sign-off of slice-final-5, recorded (FAIL only on two stale pending rows, removed; open: rtl, clocks 62.8 ps TT slew at one gated leaf, electrical 31 slew pins); setup, hold, IR 0.42%, routing, DRC, LVS pass
+     - +0.1 (SS)
+     - 0.0
+     - +0.6 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - flow_slice_signoff.rst

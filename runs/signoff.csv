@@ -23,11 +23,11 @@ flow_slice,core_area_um2,22106.5
 flow_slice,die_area_um2,23812.3
 flow_slice,excepted_endpoints,4
 flow_slice,exceptions,4
-flow_slice,hold_slack_ns,-0.000519
+flow_slice,hold_slack_ns,0.000604
 flow_slice,max_delays_ns,0.5
 flow_slice,period_ns,1
-flow_slice,power_mw,45.427
-flow_slice,setup_slack_ns,-0.0919
+flow_slice,power_mw,45.5064
+flow_slice,setup_slack_ns,6.5e-05
 flow_slice,synth_cells,37225
 flow_slice,timed_endpoints,28506
 flow_slice,wire_length_um,513413
