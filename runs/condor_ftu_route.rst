@@ -405,3 +405,32 @@ threads, 84 s) fixed it:
 The clock buffers took SLVT where their sinks saw more than 60 ps at the slow
 corner, among them the stores' clock buffers (68 to 70 ps at the stores'
 ``rclk``); the worst slow clock slew fell from 99 to 88 ps.
+
+``pictures/condor_ftu_floorplan.png`` (also at the head of the README) and
+``pictures/condor_ftu_final_strip.png`` are ``top-final-6``.
+
+.. image:: pictures/condor_ftu_final_strip.png
+
+The PTP ECO on the final slice, run slice-ptp-eco-2
+---------------------------------------------------
+
+``make ptp-eco-slice ptp-final-slice ptp-views-slice`` with 4 threads (flow of
+commit 6c01e56) on ``slice-final-5``:
+
+.. code-block:: text
+
+   eco: patch: 58 gates and 0 registers to build, 7 pins to reconnect
+   eco: frozen slice on its SPEF: worst setup slack 0.1 ps, hold 0.6 ps
+   eco: 39 cells added, 19 spares used, 27 frozen cells removed
+   eco: repaired on placement estimates: worst setup slack 6.5 ps, hold -0.7 ps
+   eco: 192 nets to route again
+   5_3_eco: 0 routing markers left
+   eco: cells added 55, removed 27, resized 7, moved 0; spares used 19; nets routed again 192; 108 of 46411 instances changed (0.233%)
+   5_3_eco: slow setup -401.7 tns -3113.3 hold 16.0 hold_tns 0.0; fast setup 138.3 tns 0.0 hold 0.6 hold_tns 0.0
+
+The layout change stays under 1%, but setup misses by 401.7 ps at the
+changed ``frame_control`` registers and by up to 157 ps at
+``u_flow_classifier.class_match``, which the patch did not change: the nets
+that gained the new compares' loads were routed again to spares up to 40 um
+away. The repair's placement estimate read +6.5 ps. The ECO'd slice is not
+usable as it stands.

@@ -297,3 +297,34 @@ same rows rose to 9.13%: the slices are now 326 um tall, and the rows' VDD
 rails reach the grid only through the M5 straps in the channels. A VDD strap
 beside the VSS one in the port buffer rows is the fix left to try; it needs
 the top rebuilt from its power grid.
+
+Run top-signoff-7
+-----------------
+
+``signoff`` 1.6d with 6 cores on ``top-final-6`` (the top's routed-layout
+repair ``top-eco-2`` and threshold swap ``top-vt-1``, flow of commit b302fa8)
+with ``slice-final-5``'s views, recorded in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL condor_ftu (not signed off): 20 passed; failed: macros, lvs, slack, clocks;
+   open: routing, ir, drc, electrical, levels
+   fail lef/flow_slice: 2 differences from the LEF that the layout was made with: the obstructions on SLVTN, the obstructions on SLVTP
+   fail pending/shorts, pending/setup/*, pending/hold/*, pending/port_skew/*: nothing fails under the pending row: remove the row
+   fail rules/Min_Area/M1: 1 ... clknet_1_1_0_u_egress0.h0_clock at 127.197 22.185 um
+   fail drop/VDD: 2.3637 % (at most 2), 16.5 mV at hold10655 (241.245, 36.45)
+   fail drop/VSS: 2.4657 % (at most 2), 17.3 mV at u_egress2.g_lane[3].u_store.u_macro (207.252, 19.008)
+   fail rule/M1.A.1: 1 of 'Min. area of M1 : 504nm2' at (127.20, 22.19) in condor_ftu
+   fail slew/func/SS: 65 pins over; worst _33997_/A 0.3876 ns (at most 0.32)
+   fail flow_slice: build/signoff/flow_slice/report.json says FAIL
+
+Against ``top-signoff-5``: setup, hold, port skew and LVS pass (-59.9 ps,
+-1.3 ps, 50.5 ps and 3 shorts before), the router's markers are gone, slew
+pins fell from 266 to 65, and the drop from 9.13% (VDD in the port buffer rows)
+and 3.03% (VSS) to 2.36% and 2.47%, now in the egress logic of ports 2 and 3
+around the stores. The four pending rows that nothing failed under were
+removed. The new macros miss comes from the threshold swap: the slice's final
+LEF has obstructions on the SLVT implant layers, and the top was placed and
+routed on the slice's earlier LEF. The 65 slew pins lie on east-west nets of
+the strip 67 to 229 um long with weak drivers, which the repair passed on the
+global router's estimate.

@@ -270,3 +270,9 @@ The stage took 144 s. The slow clock slew at ``clkbuf_sram_0/A`` stays at
 96 ps, since it comes from the 103 um feed wire; the flow's setup and hold
 margins after the swap are 0.1 and 0.6 ps, so sign-off's own extraction
 decides them.
+
+``pictures/flow_slice_final.png`` is ``slice-final-5`` with its placement
+density: the four table SRAMs in two columns, the stats SRAM at the south-east
+and the logic between them.
+
+.. image:: pictures/flow_slice_final.png

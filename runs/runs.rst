@@ -1054,3 +1054,25 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 0
      - 23,812 (die)
      - flow_slice_signoff.rst
+   * - slice-ptp-eco-2
+     - slice
+     - 76f25e6 with eco/ptp.patch, 6c01e56
+     - PTP ECO on slice-final-5 (make ptp-eco-slice): 58 gates on 7 registers, 108 of 46,411 instances changed (0.233%), 192 nets routed again
+     - -401.7 (SS)
+     - -3,113.3
+     - +16.0 (SS), +0.6 (FF)
+     - -
+     - 0
+     - -
+     - condor_ftu_route.rst
+   * - top-signoff-7
+     - top
+     - 160d911, b302fa8
+     - whole sign-off of top-final-6, recorded (FAIL: macros, the slice LEF's SLVT implant obstructions, and four stale pending rows, removed; open: routing and drc 1 M1 area marker, ir 2.36% VDD and 2.47% VSS, electrical 65 slew pins, levels); setup, hold, port skew, LVS pass
+     - pass (SS)
+     - -
+     - pass (FF)
+     - -
+     - 1 rule marker, DRC 1 marker
+     - 120,904 (die)
+     - condor_ftu_signoff.rst

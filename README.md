@@ -9,54 +9,57 @@ The design is built in ASAP7 at 1.0 GHz.
 
 ![condor_ftu floorplan](runs/pictures/condor_ftu_floorplan.png)
 
-The routed top (run top-final-3) with its placement density: four 73 x 326 um slices in a row under
+The routed top (run top-final-6) with its placement density: four 73 x 326 um slices in a row under
 the north edge, 6.48 um channels, and the strip under them with the sixteen egress stores along its
 south edge, the routing band above them and the PLL keep-out at the south-east corner. The strip and
-the slice are drawn larger in [runs/condor_ftu_floorplan.rst](runs/condor_ftu_floorplan.rst).
+the slice are drawn larger in [runs/condor_ftu_route.rst](runs/condor_ftu_route.rst) and
+[runs/flow_slice_route.rst](runs/flow_slice_route.rst).
 
-The design is not signed off. Both levels have a routed GDS on the new floorplan and a whole
-sign-off run on record; their misses stand in `signoff/pending` and under Open below.
+The design is not signed off. Both levels have a routed GDS and a whole sign-off run on record
+(slice-signoff-6, top-signoff-7): setup and hold now pass at both levels, and what still fails stands
+in `signoff/pending` and under Open below.
 
 ## Targets and measured figures
 
-Figures from the RTL of commits 76f25e6 (slice) and 160d911 (top) and the flow of commit b18db2c;
-the run names are rows of [runs/runs.rst](runs/runs.rst). Timing is at the slow corner (SS,
-0.63 V, 100 C) for setup and the fast corner (FF) for hold, with 5% OCV and 30 ps of setup
-uncertainty. Sign-off figures are from `signoff` 1.6d. The make chain finishes both levels from
-their detailed route. The routed-layout repairs (`make eco-slice`, `make eco-top`) are stages of
-their own: on the rebuilt slice the repair's route stalled at 605 markers with setup at -197.7 ps
-(slice-eco-5), and the top's came out at -103.2 ps of setup and -13.2 ps of hold (top-eco-1),
-both worse than the detailed route alone.
+Figures from the RTL of commits 76f25e6 (slice) and 160d911 (top) and the flow of commits 6c01e56
+(slice) and b302fa8 (top); the run names are rows of [runs/runs.rst](runs/runs.rst). Timing is at
+the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner (FF) for hold, with 5% OCV and
+30 ps of setup uncertainty. Sign-off figures are from `signoff` 1.6d. Each level finishes from its
+routed-layout repair (`flow/eco_timing.tcl`: repair on the global router's guides, the whole level
+routed again) and a threshold swap on its extraction (`flow/vt_stage.tcl`: cells on failing paths
+take the SLVT flavour of their own cell, so no wire moves).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookup rate per slice | at least 333 per us | 333.3 | slice-signoff-4, `condor_ftu_tb +test=workload` |
-| Header to first beat, no contention | at most 11 edges | 10 at the pins (8 to the slice's verdict) | `condor_ftu_tb +test=latency`, slice-signoff-4 |
-| Outlines | slice 54%, top 52%; die at most 121,000 um2, slice at most 23,900 um2 | slice 73.008 x 326.16 um (53.7%), die 315.792 x 382.86 um = 120,904 um2 (top 52.0%) | synth-9, slice-signoff-4 (goals pass) |
-| Channels between slices | at most 12 um | 6.48 um | top-place-7 |
-| Strip routing | strip check without overflow | 0 overflow (M6 19.1%); top detailed route 5 markers | strip-12, top-route-5 |
-| Slice setup and hold, extracted | no negative slack | setup -91.2 ps at SS (353 endpoints); hold +2.9 ps at FF | slice-signoff-4 |
-| Slice slew and capacitance | Liberty's limits | 210 pins over 320 ps at SS, 1 pin 0.2 fF over its capacitance limit | slice-signoff-4 |
-| Slice clock | slew at most 60 ps at TT; port skew at most 50 ps | 62.96 ps at TT (12 pins); port skew 63.3 ps at SS | slice-signoff-4 |
-| Slice static IR drop | at most 1% (the slice's share of 3%) | 1.16% on VDD, 45.4 mW | slice-signoff-4 |
-| Slice DRC, LVS, routing | clean | DRC, LVS and the router check pass (the 3 M4 markers of slice-signoff-3 are gone) | slice-signoff-4 |
-| Slice function and logic | sign-off checks pass | equiv, gatesim, structure, crossings pass; rtl open (16 RTL registers without a partner, 80 before) | slice-signoff-4 |
-| Slice whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing (a stale pending row), ir, slack, clocks, electrical; rtl open | slice-signoff-4 |
-| Top placed slack at SS | within 50 ps of 1.0 ns | +3.6 ps on ideal clocks | top-place-7 |
-| Top clock tree | balanced to the slices' insertion delay | insertion 653 to 820 ps at SS after the tree; flat skew 191 ps at SS, slices 0 and 1 clocked 64 ps after slices 2 and 3 | top-cts-8, `make clock-tree` on top-final-3 |
-| Top clock slew and port skew | slew at most 60 ps at TT; port skew at most 50 ps | register clock pins pass at TT; port skew 50.5 ps at SS (1 of 302 port registers) | top-signoff-5 |
-| Top function and logic | sign-off checks pass | equiv, rtl, gatesim, structure, crossings pass | top-signoff-5 |
-| Top routing | no overflow, no marker | strip check without overflow; detailed route 5 markers; 6 sign-off rule markers (3,843 in top-signoff-4) | strip-12, top-route-5, top-signoff-5 |
-| Top setup and hold, extracted | no negative slack | setup -59.9 ps at SS (27 endpoints, MAC inputs into the slices); hold -1.3 ps at FF (1 endpoint) | top-signoff-5 |
-| Top slew | Liberty's 320 ps | 266 pins over at SS | top-signoff-5 |
-| Flat timing across both levels | no negative slack | setup -91.2 ps at SS (1,444 endpoints, 34 across a slice boundary); hold -6.4 ps at SS, -12.0 ps at FF (187 across) | `make flat-timing` on top-final-3 with slice-final-3 |
-| Top static IR drop | at most 2% | 9.13% on VDD in the port buffer rows, 3.03% on VSS | top-signoff-5 |
-| Top DRC, LVS | clean | DRC: 1 M1 area marker (15 rules broken in top-signoff-4); LVS traces the merged slices, 3 shorts | top-signoff-5 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: routing, ir, drc, lvs, slack, clocks, electrical, levels, each in `signoff/pending` | top-signoff-5 |
-| Scan flush, four-state reset check | pass | pass at both levels; the top's 5 chains of 7,698, 7,698, 7,697, 7,698 and 91 flops flushed through the slices | `runs/checks/` on top-final-3 |
-| Own clock check | 60 ps at TT on every clock-tree pin | 68.4 ps at `u_slice1/clkbuf_sram_0/A` | `runs/checks/clock_tree.txt` |
-| PLL keep-out | 45 x 35 um, no cells or signal routing | no cell inside, obstructions on M1 to M7 | top-place-7, floorplan check |
-| SLVT share | at most 28% at each level | 0% at both levels (LVT and RVT only) | `runs/checks/` |
+| Lookup rate per slice | at least 333 per us | 333.3 | slice-signoff-6, `condor_ftu_tb +test=workload` |
+| Header to first beat, no contention | at most 11 edges | 10 at the pins (8 to the slice's verdict) | `condor_ftu_tb +test=latency`, slice-signoff-6 |
+| Outlines | slice 54%, top 52%; die at most 121,000 um2, slice at most 23,900 um2 | slice 73.008 x 326.16 um (53.7%), die 315.792 x 382.86 um = 120,904 um2 (top 52.0%) | synth-9, slice-signoff-6 (goals pass) |
+| Channels between slices | at most 12 um | 6.48 um | top-place-8 |
+| Strip routing | strip check without overflow | 0 overflow; top detailed route 0 markers after the repair | strip-12, top-eco-2 |
+| Slice setup and hold, extracted | no negative slack | pass: setup +0.065 ps at SS, hold +0.6 ps at FF (was -91.2 ps of setup) | slice-signoff-6 |
+| Slice slew and capacitance | Liberty's limits | 31 pins over 320 ps at every corner (the loads of three nets that the repair split off SRAM outputs; 210 before) | slice-signoff-6 |
+| Slice clock | slew at most 60 ps at TT; port skew at most 50 ps | port skew passes (63.3 ps before); clock slew 62.81 ps at TT at one gated leaf (12 pins) | slice-signoff-6 |
+| Slice static IR drop | at most 1% (the slice's share of 3%) | 0.42% on VDD, 0.37% on VSS (1.16% before), 45.5 mW | slice-signoff-6 |
+| Slice DRC, LVS, routing | clean | pass | slice-signoff-6 |
+| Slice function and logic | sign-off checks pass | equiv, gatesim, structure, crossings pass; rtl open (16 RTL registers without a partner) | slice-signoff-6 |
+| Slice SLVT share | at most 28% | 2.2% (1,001 of 46,406 cells) | slice-vt-1 |
+| Slice whole sign-off | SIGNOFF PASS | SIGNOFF FAIL on two pending rows that nothing failed under any more (removed since); open: rtl, clocks, electrical | slice-signoff-6 |
+| Top placed slack at SS | within 50 ps of 1.0 ns | +3.6 ps on ideal clocks | top-place-8 |
+| Top clock tree | balanced to the slices' insertion delay | slice pins within 1 ps at SS; top insertion 682 to 798 ps at SS | top-cts-10, top-final-6 |
+| Top clock slew and port skew | slew at most 60 ps at TT; port skew at most 50 ps | pass (port skew was 50.5 ps) | top-signoff-7 |
+| Top function and logic | sign-off checks pass | equiv, rtl, gatesim, structure, crossings pass | top-signoff-7 |
+| Top routing | no overflow, no marker | 0 router markers; sign-off's rule check finds 1 M1 minimum-area marker on a clock net | top-eco-2, top-signoff-7 |
+| Top setup and hold, extracted | no negative slack | pass (setup was -59.9 ps, hold -1.3 ps) | top-signoff-7 |
+| Top slew | Liberty's 320 ps | 65 pins over at SS (worst 387.6 ps), long east-west strip nets of weak drivers (266 before) | top-signoff-7 |
+| Top static IR drop | at most 2% | 2.36% on VDD, 2.47% on VSS (9.13% and 3.03% before) | top-signoff-7 |
+| Top DRC, LVS | clean | LVS passes (3 shorts before); DRC 1 M1 minimum-area marker on a clock net, as in top-signoff-5 | top-signoff-7 |
+| Top macro views | the layout's LEF is the slice's | fails: the slice's final LEF has obstructions on the SLVT implant layers that the LEF the top was laid out with lacks | top-signoff-7 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: macros (the slice LEF's SLVT implant obstructions), and lvs, slack and clocks only on pending rows that nothing failed under any more (removed since); open: routing, ir, drc, electrical, levels | top-signoff-7 |
+| Flat timing across both levels | no negative slack | setup -6.1 ps at SS in func mode, 3 endpoints across a slice boundary (`mac3_tlast` and `mac2_tlast` into the slices' `frame_beats[2]`, `u_slice0/vrd_frame[1]` into egress 0); hold passes, shift mode passes (was -91.2 ps setup and -12.0 ps hold) | `make flat-timing` on top-final-6 with slice-final-5 |
+| Scan flush, four-state reset check | pass | SCAN_FIGURES | `runs/checks/` on top-final-6 |
+| Own clock check | 60 ps at TT on every clock-tree pin | CLOCK_FIGURES | `runs/checks/clock_tree.txt` |
+| PLL keep-out | 45 x 35 um, no cells or signal routing | no cell inside, obstructions on M1 to M7 | top-place-8, floorplan check |
+| SLVT share | at most 28% at each level | SLVT_FIGURES | `runs/checks/slvt_share.txt` |
 | Slice size | 24,000 cells planned, NUM_CLASSES 8 to 32 | 37,230 cells at NUM_CLASSES 8 | synth-9 |
 | Top size (own logic) | 18,000 cells planned | 23,860 cells | synth-9 |
 
@@ -77,72 +80,59 @@ short across the die. The outlines were frozen again with the floorplan of commi
 | Die | 315.792 x 382.86 um | 120,904 um2 |
 
 The late change (PTP messages as control traffic) is carried as a patch in `eco/` for an ECO on the
-frozen slice; its RTL and benches pass, and its layout stage is not yet run on the rebuilt slice.
+frozen slice; its RTL and benches pass. Its layout stage ran on the final slice (slice-ptp-eco-2)
+and misses setup (see Open).
 
 ## State
 
 Closed:
 
 - RTL of both levels at full size (four slices, 36 SRAMs), frozen with two changes named above.
-  Specification, interface, review table (R1 to R35) and integration notes in `doc/`.
-- Reference model, vectors and both testbenches; every run passes on the RTL. Inputs are driven on
-  the falling edge, so the gate-level race of earlier runs is gone; the exact three-port case of
-  review finding R25 is the `egress_room` run; the sweeper's unreachable write drop is removed
-  (76f25e6) and the `expire` runs kill the sweeper mutants that survived. Coverage and mutants pass
-  at both levels, also in CI.
-- The floorplan derived from the strip's cut budget (doc/plan.rst, runs/condor_ftu_floorplan.rst):
-  the strip check ends without overflow (strip-12, was 293), and the top's detailed route leaves 5
-  markers (top-route-5, was 3,763). Review finding R5 is covered.
-- Both levels rebuilt to GDS on the new outlines, each with a whole sign-off run on record
-  (slice-signoff-4, top-signoff-5) and its figures in `runs/signoff.csv`. Slice DRC, LVS and the
-  router's check pass; the top's LVS traces the merged slices now that the GDS merge draws every
-  cell once and gives the top's vias their own names (7ff5ddd), and the 12,287 M4 width markers
-  of top-signoff-4 came from that merge.
-- The slice's spare cells (96 gates, 6 scan flops), the gap between stacked SRAMs, and flop names
-  that leave 16 RTL registers without a partner (80 before).
-- The late change as `eco/ptp.patch` and `eco/ptp_tb.patch`: the new runs fail on the frozen RTL
-  and pass on the patched one, and the frozen runs pass on both (`make ptp-bench-slice
-  ptp-bench-top`). `make handoff` collects the hand-off views of both levels and the ECO'd slice.
-- The slice port budgets measured on the top's placement (`make port-budgets`,
-  doc/integration.rst).
+  Specification, interface, review table (R1 to R38) and integration notes in `doc/`.
+- Reference model, vectors and both testbenches; every run passes on the RTL. Coverage and mutants
+  pass at both levels, also in CI.
+- The floorplan derived from the strip's cut budget (doc/plan.rst, runs/condor_ftu_floorplan.rst),
+  with the strip check ending without overflow (strip-12).
+- Setup and hold at both levels in sign-off (slice-signoff-6, top-signoff-7), from the routed-layout
+  repair that times on the global router's guides and routes the whole level again (0 router
+  markers at both levels) and the threshold swap on the extraction (2.2% SLVT in the slice, 0.3% at
+  the top). doc/plan.rst, Closing the routed levels, gives the steps.
+- Port skew at both levels: the slice's late clock branch of 96 registers moved up (R37).
+- The slice's IR drop (0.42%), routing, DRC and LVS; the top's LVS; the top's VDD strap along the
+  port buffer rows (9.13% there before).
+- The slice's spare cells, the gap between stacked SRAMs, the late change as `eco/ptp.patch` and
+  `eco/ptp_tb.patch` with benches that fail on the frozen RTL and pass on the patched one, the slice
+  port budgets measured on the top's placement, and `make handoff`.
 
 Open:
 
-- Slice timing: setup -91.2 ps at SS in the flow-table loop, 210 slew pins at SS, port skew 63.3 ps,
-  clock slew 62.96 ps at TT (slice-signoff-4). The routed-layout repair made it worse on this
-  layout (slice-eco-5: its detailed route stopped on a pin without an access point, DRT-1231, and
-  stalled at 605 markers), so the chain leaves it out.
-- Top timing: setup -59.9 ps at SS (MAC inputs into the slices' `mac_tvalid`), hold -1.3 ps at FF,
-  266 slew pins, port skew 50.5 ps (top-signoff-5); the top's routed-layout repair made timing
-  worse (top-eco-1) and is not in the chain either.
-- The top's trunk: laid 50 um apart in top-cts-8, it got small buffers from `repair_clock_nets` on
-  its west branch only, and slices 0 and 1 are clocked 64 ps after slices 2 and 3. The trunk is now
-  laid 38 um apart (a93c271). A tree built with it (top-cts-9) puts the four slice pins within
-  0.8 ps of each other at SS and gives setup -31.4 ps and hold +13.5 ps after the tree, against
-  -64.7 and -43.8 ps in top-cts-8, and -38.3 ps of setup after the global route (top-grt-10,
-  against -91.0 ps); the top has not been routed in detail with it.
-- Flat timing: setup -91.2 ps at SS (inside the slices), hold -6.4 ps at SS and -12.0 ps at FF,
-  187 of the fast corner's misses across a slice boundary: the top's tree was balanced on the
-  slice's global-route views.
-- The slice's insertion delay grew with its height (448 ps mean at SS, 272 ps on the old outline),
-  so the top's groups need delay chains of 13 to 16 stages and every path between the levels
-  carries a longer uncommon part. The own clock check fails at 68.4 ps at TT at a slice SRAM's
-  clock buffer.
-- IR drop: the slice reads 1.16% on VDD against 1% (its grid was kept from the shorter outline); the
-  top reads 9.13% on VDD in the port buffer rows, which meet the grid only through the channels'
-  M5 straps, and 3.03% on VSS (top-signoff-5).
-- The top's 6 rule markers and 4 shorts (top-signoff-5).
-- The slice port budgets: south outputs need up to 833 ps after the pin against 550 on the top's
-  placement (the egress unit's head state reads `vrd_frame` and `fwd_tvalid` in the same cycle);
-  the budgets were not changed, since the slice was built with them.
-- rtl check: 16 RTL registers without a partner, 11 of them registers that equal another one in
-  the RTL and are merged by synthesis.
-- Placement regions for each port's egress logic: the placer keeps every other cell out of a
-  region, and flat synthesis names only flops after their unit (R30).
-- The PTP ECO's layout stage (`flow/eco_ptp.tcl`) and its sign-off configuration have not run on
-  the rebuilt slice; release 1.0 is not made.
-- The slice is 37,230 cells against the planned 24,000, even at the smallest accepted
-  `NUM_CLASSES` (runs/first_synthesis.rst).
+- Slice slew: 31 pins at 0.62 ns, the loads of three nets that the repair split off SRAM outputs
+  (BUFx6f over 149 to 168 um), which the global router's estimate passed. The repair can run
+  without its load-splitting move; that run has not been made.
+- Top slew: 65 pins at SS up to 387.6 ps on long east-west nets of the strip with weak drivers,
+  also passed by the global router's estimate.
+- Slice clock slew 62.81 ps at TT at one gated leaf of the register block (12 pins), after its
+  buffer took SLVT; the slow clock slew of 96 ps at an SRAM's clock buffer fed over 103 um without a
+  repeater (the own clock check reads it).
+- Flat timing: setup -6.1 ps at SS in func mode on three paths across a slice boundary (the MAC
+  `tlast` inputs of ports 2 and 3 into the slices' header capture, and slice 0's `vrd_frame[1]`
+  into its egress unit); each level meets its own budgets with 0.1 to 3.6 ps to spare, and flat
+  timing reads a few ps worse.
+- Top IR drop: 2.36% on VDD and 2.47% on VSS against 2%, at the hold buffers and stores of port 3's
+  and port 2's egress logic in the strip.
+- Top: 1 M1 minimum-area marker on a clock net (the router reports none); the slice LEF's SLVT
+  implant obstructions differ from the LEF the top was laid out with (macros check), since the
+  threshold swap came after the top's placement.
+- The slice's own sign-off verdict is FAIL until its run is repeated without the two stale rows,
+  so the top's levels check fails too.
+- rtl check: 16 RTL registers without a partner, 11 of them registers that equal another one in the
+  RTL and are merged by synthesis.
+- The PTP ECO on the final slice (slice-ptp-eco-2): 0 markers and 0.233% of instances changed, but
+  setup -401.7 ps at SS at the changed `frame_control` registers and -157 ps at `class_match`,
+  whose nets gained the new loads; its repair on placement estimates read +6.5 ps. Its sign-off,
+  the top with the ECO'd slice and release 1.0 are not done.
+- Placement regions for each port's egress logic (R30), and the slice's size (37,230 cells against
+  the planned 24,000, runs/first_synthesis.rst).
 
 ## Using the repository
 
@@ -156,7 +146,7 @@ Open:
 | `make function-slice`, `make function-top` | Sign-off lock, design, bench and mutant checks |
 | `make early-slice`, `make early-top` | Sign-off early checks of constraints and taps |
 | `make final-slice`, `make views-slice`, `make route-top`, `make final-top` | Clock tree, routing, GDS and views of each level |
-| `make eco-slice`, `make eco-top` | Timing repair on a level's routed layout (not in the chain at present, see runs/condor_ftu_route.rst) |
+| `make eco-slice`, `make eco-top` | Timing repair on a level's routed layout, then the whole level routed again (in the chain) |
 | `make strip-top`, `make strip-demand`, `make port-budgets`, `make pictures` | The strip's global-route check, its cut demand, the slice port budgets on the top's placement, floorplan pictures |
 | `make ptp-bench-slice`, `make ptp-bench-top`, `make ptp-synth-slice` | The late change: benches and synthesis of the patched copy in `build/eco/` |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels and the ECO'd slice in `build/handoff/` |
