@@ -434,3 +434,22 @@ changed ``frame_control`` registers and by up to 157 ps at
 that gained the new compares' loads were routed again to spares up to 40 um
 away. The repair's placement estimate read +6.5 ps. The ECO'd slice is not
 usable as it stands.
+
+Its sign-off run ``slice-eco-signoff-1`` (``signoff/flow_slice_eco.toml``,
+3 cores, recorded in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL flow_slice_eco (not signed off): 24 passed; failed: design, rtl, slack, clocks, electrical
+   fail bench/runs: 15 runs (at most 12)
+   fail setup/func/SS: -0.40171 ns (at least 0), hi_port[9]_reg/QN to frame_control[3]_reg/D; 22 of 13914 endpoints miss
+   fail setup/func/TT: -0.048676 ns (at least 0), hi_port[10]_reg/QN to frame_control[3]_reg/D; 4 of 13914 endpoints miss
+   fail slew/func/SS: 114 pins over; worst _62987_/C 0.6315 ns (at most 0.32)
+   fail slew/func/TT: 62.531 ps (at most 60), class_rule0[28]_reg/CLK; 12 of 6568 pins over
+   PASS frozen (pins, pin order, outline), goals (cells added, removed, resized, moved under 1%),
+        routing, drc, lvs, ir, equiv, gatesim (30 runs), bench
+
+The frozen outline, pins and pin order hold, and the change stays within its
+1% goals. The ECO's bench has 15 runs against the limit of 12 in the design
+check (the six PTP runs on top of the frozen bench's nine); the configuration
+has no pending list of its own yet.

@@ -1076,3 +1076,14 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 1 rule marker, DRC 1 marker
      - 120,904 (die)
      - condor_ftu_signoff.rst
+   * - slice-eco-signoff-1
+     - slice (PTP ECO)
+     - 76f25e6 with eco/ptp.patch, 6c01e56
+     - whole sign-off of slice-ptp-eco-2 with signoff/flow_slice_eco.toml, recorded (FAIL: design 15 bench runs against 12, rtl, slack, clocks, electrical); frozen, goals, routing, DRC, LVS, IR, gatesim pass
+     - -401.7 (SS)
+     - -3,113
+     - +0.6 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - condor_ftu_route.rst

@@ -31,3 +31,19 @@ flow_slice,setup_slack_ns,6.5e-05
 flow_slice,synth_cells,37225
 flow_slice,timed_endpoints,28506
 flow_slice,wire_length_um,513413
+flow_slice_eco,bench_cycles,8738
+flow_slice_eco,bench_lookup_mpps,333.3
+flow_slice_eco,bench_verdict_latency_cycles,8
+flow_slice_eco,cell_area_um2,6233.4
+flow_slice_eco,core_area_um2,22106.5
+flow_slice_eco,die_area_um2,23812.3
+flow_slice_eco,excepted_endpoints,4
+flow_slice_eco,exceptions,4
+flow_slice_eco,hold_slack_ns,0.000605
+flow_slice_eco,max_delays_ns,0.5
+flow_slice_eco,period_ns,1
+flow_slice_eco,power_mw,45.5778
+flow_slice_eco,setup_slack_ns,-0.401708
+flow_slice_eco,synth_cells,37214
+flow_slice_eco,timed_endpoints,28506
+flow_slice_eco,wire_length_um,519914

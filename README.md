@@ -56,10 +56,10 @@ take the SLVT flavour of their own cell, so no wire moves).
 | Top macro views | the layout's LEF is the slice's | fails: the slice's final LEF has obstructions on the SLVT implant layers that the LEF the top was laid out with lacks | top-signoff-7 |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: macros (the slice LEF's SLVT implant obstructions), and lvs, slack and clocks only on pending rows that nothing failed under any more (removed since); open: routing, ir, drc, electrical, levels | top-signoff-7 |
 | Flat timing across both levels | no negative slack | setup -6.1 ps at SS in func mode, 3 endpoints across a slice boundary (`mac3_tlast` and `mac2_tlast` into the slices' `frame_beats[2]`, `u_slice0/vrd_frame[1]` into egress 0); hold passes, shift mode passes (was -91.2 ps setup and -12.0 ps hold) | `make flat-timing` on top-final-6 with slice-final-5 |
-| Scan flush, four-state reset check | pass | SCAN_FIGURES | `runs/checks/` on top-final-6 |
-| Own clock check | 60 ps at TT on every clock-tree pin | CLOCK_FIGURES | `runs/checks/clock_tree.txt` |
+| Scan flush, four-state reset check | pass | pass at both levels: the slice's 4 chains of 1,640 flops, the top's 5 chains of 7,698, 7,698, 7,697, 7,698 and 91 flops flushed through the slices; every control output known after reset | `runs/checks/` on top-final-6 with slice-final-5 |
+| Own clock check | 60 ps at TT on every clock-tree pin | fails: 93.2 ps at TT at each slice's `clkbuf_sram_0/A`, an SRAM clock buffer fed over 103 um (53 pins above 60 ps, the top's worst 68.2 ps); flat skew 147 ps at SS across both levels, slices 72 ps each | `runs/checks/clock_tree.txt` |
 | PLL keep-out | 45 x 35 um, no cells or signal routing | no cell inside, obstructions on M1 to M7 | top-place-8, floorplan check |
-| SLVT share | at most 28% at each level | SLVT_FIGURES | `runs/checks/slvt_share.txt` |
+| SLVT share | at most 28% at each level | 2.16% in the slice, 0.30% at the top | `runs/checks/slvt_share.txt` |
 | Slice size | 24,000 cells planned, NUM_CLASSES 8 to 32 | 37,230 cells at NUM_CLASSES 8 | synth-9 |
 | Top size (own logic) | 18,000 cells planned | 23,860 cells | synth-9 |
 
@@ -129,8 +129,11 @@ Open:
   RTL and are merged by synthesis.
 - The PTP ECO on the final slice (slice-ptp-eco-2): 0 markers and 0.233% of instances changed, but
   setup -401.7 ps at SS at the changed `frame_control` registers and -157 ps at `class_match`,
-  whose nets gained the new loads; its repair on placement estimates read +6.5 ps. Its sign-off,
-  the top with the ECO'd slice and release 1.0 are not done.
+  whose nets gained the new loads; its repair on placement estimates read +6.5 ps. Its sign-off
+  (slice-eco-signoff-1) keeps the frozen outline, pins and pin order and the 1% goals, and passes
+  routing, DRC, LVS, IR and gatesim, but fails slack, slew, clocks, rtl and the design check's
+  limit of 12 bench runs (the ECO's bench has 15). The top with the ECO'd slice and release 1.0 are
+  not done.
 - Placement regions for each port's egress logic (R30), and the slice's size (37,230 cells against
   the planned 24,000, runs/first_synthesis.rst).
 
