@@ -54,10 +54,7 @@
       "+test=sweep +verilator+rand+reset+2 +verilator+seed+9",
       "+test=expire +verilator+rand+reset+2 +verilator+seed+10",
       "+test=ptp +verilator+rand+reset+2 +verilator+seed+20",
-      "+test=ptp_ether +verilator+rand+reset+2 +verilator+seed+21",
-      "+test=ptp_udp +verilator+rand+reset+2 +verilator+seed+22",
-      "+test=ptp_near +verilator+rand+reset+2 +verilator+seed+23",
-      "+test=ptp_pressure +verilator+rand+reset+2 +verilator+seed+24"
+      "+test=ptp_pressure +verilator+rand+reset+2 +verilator+seed+21"
     ]
   },
   "spec": "doc/plan.rst",

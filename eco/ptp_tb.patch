@@ -1,10 +1,10 @@
 --- a/tb/flow_slice_tb.sv
 +++ b/tb/flow_slice_tb.sv
-@@ -755,6 +755,407 @@
+@@ -755,6 +755,409 @@
      check_row(ROW_REFUSED, 0, 1);
    endtask
  
-+  // PTP runs: frames built in the bench, each queued with its verdict and stats row
++  // PTP frames built in the bench, each queued with its verdict and stats row
 +  localparam logic [47:0] MAC_PTP = 48'h011B_1900_0000;
 +  localparam logic [47:0] MAC_STATION = 48'h0200_0000_0010;
 +  localparam logic [47:0] MAC_PEER_DELAY = 48'h0180_C200_000E;
@@ -136,11 +136,18 @@
 +    row_count[row][pass ? 1 : 3] += longint'(frame_length);
 +  endfunction
 +
++  // Start a part of a PTP run from reset. Frame numbers and flows start again from zero, so a part builds the same
++  // frames whichever part ran before it.
 +  task automatic ptp_start(input string name);
-+    $display("[%0d] %s: reset from the start state", cycle, name);
++    $display("[%0d] %s: reset", cycle, name);
++    to_falling_edge();
++    prs_level = 2'd0;
++    fwd_room = 1'b1;
 +    apply_reset(40, 1'b0);
 +    poll_ready();
 +    for (int row = 0; row < 64; row++) row_count[row] = '{0, 0, 0, 0};
++    frames_built = 0;
++    frame_flow = 0;
 +    frame_offer = cycle + 10;
 +  endtask
 +
@@ -167,7 +174,7 @@
 +  endtask
 +
 +  // PTP over Ethernet, untagged and behind one or two tags, at lengths from 60 bytes
-+  task automatic ptp_ether_run();
++  task automatic ptp_ether_part();
 +    int lengths [6] = '{60, 64, 65, 96, 131, 250};
 +    ptp_start("ptp_ether");
 +    for (int tags = 0; tags < 3; tags++) begin
@@ -197,7 +204,7 @@
 +  endtask
 +
 +  // PTP over UDP on IPv4 and IPv6, ports 319 and 320 as destination and as source
-+  task automatic ptp_udp_run();
++  task automatic ptp_udp_part();
 +    logic [15:0] ptp_port;
 +    logic [39:0] bucket;
 +    logic [39:0] hash;
@@ -272,7 +279,7 @@
 +  endtask
 +
 +  // Frames close to PTP that must stay ordinary, each group followed by a true PTP frame
-+  task automatic ptp_near_run();
++  task automatic ptp_near_part();
 +    logic [15:0] near;
 +    logic [15:0] types [2] = '{TYPE_IPV4, TYPE_IPV6};
 +    ptp_start("ptp_near");
@@ -400,41 +407,47 @@
 +    ptp_rows("ptp_pressure");
 +  endtask
 +
-+  // Runs whose PTP frames the bench builds itself
-+  function automatic logic ptp_bench_run(input string name);
-+    return name == "ptp_ether" || name == "ptp_udp" || name == "ptp_near" || name == "ptp_pressure";
-+  endfunction
-+
    // Follow the records
    initial begin
      automatic int pc = 0;
-@@ -768,7 +1169,9 @@
+@@ -768,7 +1171,9 @@
      if ($value$plusargs("cases=%s", case_dir)) begin
      end
      for (int i = 0; i < RECORDS; i++) vectors[i] = '0;
 -    if (test_name != "sweep" && test_name != "expire") $readmemh({case_dir, "/slice_", test_name, ".hex"}, vectors);
-+    if (test_name != "sweep" && test_name != "expire" && !ptp_bench_run(test_name)) begin
++    if (test_name != "sweep" && test_name != "expire" && test_name != "ptp_pressure") begin
 +      $readmemh({case_dir, "/slice_", test_name, ".hex"}, vectors);
 +    end
      $display("flow_slice_tb: run %s", test_name);
  
      // A run built in the bench leaves an empty record after its own, so the loop below ends at once
-@@ -780,6 +1183,15 @@
+@@ -780,6 +1185,10 @@
        sweep_run();
        pc = built;
      end
-+    if (ptp_bench_run(test_name)) begin
-+      case (test_name)
-+        "ptp_ether": ptp_ether_run();
-+        "ptp_udp": ptp_udp_run();
-+        "ptp_near": ptp_near_run();
-+        default: ptp_pressure_run();
-+      endcase
++    if (test_name == "ptp_pressure") begin
++      ptp_pressure_run();
 +      pc = built;
 +    end
  
      forever begin
        case (rec_op(pc))
+@@ -844,6 +1253,15 @@
+       pc++;
+     end
+ 
++    // Follow the PTP vectors with the frames that the bench builds, placed after the last record read
++    if (test_name == "ptp") begin
++      drain(20000, 10);
++      built = pc + 1;
++      ptp_ether_part();
++      ptp_udp_part();
++      ptp_near_part();
++    end
++
+     drain(20000, 10);
+     $display("checked: %0d verdicts, %0d forwarded beats, %0d register reads", verdicts_checked, beats_checked,
+              reads_checked);
 --- a/tb/condor_ftu_tb.sv
 +++ b/tb/condor_ftu_tb.sv
 @@ -1598,6 +1598,272 @@
