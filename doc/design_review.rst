@@ -379,3 +379,58 @@ in ``runs/``.
      - The repair times the layout on the global router's guides, as the
        routing stage did, and the whole level is routed again on them.
      - the slice's routed-layout repair (``runs/flow_slice_route.rst``)
+   * - R39
+     - The routed-layout repair's estimates read long nets short. On the
+       slice's extraction, three nets that it split off SRAM outputs (fanout
+       10 and 11 over 158 to 182 um) read 621 ps of slew where placement
+       estimates read 381 ps, and the top's long strip nets with weak drivers
+       read up to 388 ps. Sign-off failed slew at both levels
+       (slice-signoff-6, top-signoff-7).
+     - serious
+     - A fix stage reads the repair's extraction, repairs the nets over
+       290 ps with all others held, to 220 ps on the estimates and with wires
+       broken at 60 um, and routes only those nets (``flow/fix_stage.tcl``).
+     - slew in the sign-off runs after the fix stage (``runs/runs.rst``)
+   * - R40
+     - The clock tree left a few nets over the 60 ps clock slew at the
+       typical corner: the slice's SRAM clock buffer hung 103 um from its tap
+       with no repeater (93.2 ps) and one gated leaf of the slice's class
+       registers (62.8 ps). Sign-off reads only the sinks' clock pins, so the
+       first passed its check, and the project's clock check failed.
+     - moderate
+     - The fix stage upsizes a clock driver whose loads read over 58 ps at the
+       slow corner, and where the wire dominates, hangs the far half of its
+       loads on a repeater at their centre, or at the wire's middle for a
+       single load.
+     - the project's clock check on the final layouts (``runs/checks``)
+   * - R41
+     - The PTP ECO placed its gates on spares up to 40 um apart and repaired
+       them on placement estimates, which read +6.5 ps. After routing, setup
+       read -401.7 ps, with a frozen inverter of ``hi_port`` driving 42.7 fF
+       at 548 ps of slew (slice-ptp-eco-2).
+     - serious
+     - Spares are taken within 10 um only, the new cells are legalized before
+       the repair, the repair works to 220 ps of slew with 40 ps of setup
+       margin, and the ECO'd slice then takes the slice's own fix stage and
+       threshold swap on its extraction.
+     - the ECO's sign-off configuration (``signoff/flow_slice_eco.toml``)
+   * - R42
+     - The top's strip misses its 2% IR share (2.36% on VDD, 2.47% on VSS in
+       top-signoff-7). A per-segment analysis of the grid with the sign-off
+       currents splits the drop in two. The rows in the 2 um margin above the
+       stores lose 9.7 mV in their rails, because the strap touch-up
+       (``flow/grid_eco.tcl``) copies via stacks by a name pattern that
+       misses the grid's M4 to M5 vias, so 104 VDD and 100 VSS stacks there
+       stop at M4. The stores draw 160 of the strip's 175 mA (7.02 mW each:
+       Liberty's 5.52 mW and the 1.5 mW that the limits add), and their
+       current spreads through M8 and M9 (about half of the 17.3 mV), M7 to
+       M6 (a third) and the stores' own grid.
+     - serious
+     - At the next build of the top's grid: the via pattern fixed, M8 and M9
+       at 6 um and 5 um pitch (they carry no signals), and the four M6 pairs
+       over the stores widened to 0.544 um. On the final layout the same
+       analysis then reads 1.42% on VDD and 1.82% on VSS; without the via fix
+       VDD stays at 2.00%. The widened M6 takes about 32 of the band's 525 M6
+       tracks, so the change needs the top routed again, which this release
+       does not do.
+     - IR drop in the top's sign-off run after the rebuild

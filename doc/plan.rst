@@ -1367,7 +1367,7 @@ Derived sizes) and frozen with the rebuild:
 Closing the routed levels
 =========================
 
-Each level finishes in three steps after its detailed route.
+Each level finishes in four steps after its detailed route.
 
 - The routed-layout repair (``flow/eco_timing.tcl``) times the layout on the
   global router's guides, repairs slew, capacitance, setup and hold, takes up
@@ -1377,14 +1377,29 @@ Each level finishes in three steps after its detailed route.
   moves late clock branches up (``flow/eco_clock.tcl``, review finding R37),
   and at both levels the M5 straps are run on to the SRAMs' edges while the
   wires are up (``flow/grid_eco.tcl``, R36).
-- In the slice, a threshold swap (``flow/vt_stage.tcl``) then works on the
-  extracted layout. Cells on the paths that still fail setup take the SLVT
+- A fix stage (``flow/fix_stage.tcl``, ``5_4_fix``) reads the repair's
+  extraction and mends what the guides passed (R39). Data nets with a pin over
+  290 ps at the slow corner are repaired with every other net and cell held,
+  to 220 ps on placement estimates and with wires broken at 60 um, because the
+  estimates read such long nets at about 60% of the extracted slew. A clock
+  net with a pin over 58 ps at the slow corner has its driver upsized along its
+  own ladder, and where the wire dominates, a repeater takes the far half of
+  its loads. Only the nets that changed are routed again. The stage also takes
+  back the strap shapes that the repair laid on the SRAMs' own straps
+  (``flow/grid_cleanup.tcl``).
+- A threshold swap (``flow/vt_stage.tcl``, ``5_5_vt``) then works on the
+  extracted layout. Cells on the paths under the setup margin take the SLVT
   flavour of their own cell, and cells on failing hold paths a slower one
-  where setup keeps 20 ps. An SLVT cell has the same outline and pins, so no
-  cell moves and no wire changes. SLVT is held under the 28% limit by the
-  project's share check. Clock buffers whose sinks see more than 60 ps at the
-  slow corner take SLVT as well.
-- Fill, GDS and the final extraction (``flow/finish.tcl``).
+  where setup keeps 20 ps. The margin is 10 ps in the slice and 5 ps at the
+  top, since flat timing read the slice's boundary paths 6.1 ps worse than
+  either level alone. An SLVT cell has the same outline and pins, so no cell
+  moves and no wire changes. SLVT is held under the 28% limit by the project's
+  share check. Clock buffers whose sinks see more than 60 ps at the slow
+  corner take SLVT as well.
+- Fill, GDS and the final extraction (``flow/finish.tcl``). At the top, the
+  slice's abstract in the database takes the final slice LEF's obstructions on
+  the SLVT implant layers, which the threshold swap adds after the top was
+  placed on the slice's routed LEF. They carry no routing.
 
 Sign-off and the late change
 ============================
@@ -1497,7 +1512,7 @@ gates and no flip-flop.
      - row 48 for code 11
 
 In the database each new gate takes the nearest free spare of its kind within
-40 um, whose inputs then leave the cluster's tie cell. Where no spare fits, a
+10 um, whose inputs then leave the cluster's tie cell. Where no spare fits, a
 cell of the patched netlist's type is added at the centre of the cells it
 connects to. A register that the patched netlist adds takes a spare scan flop
 in the same way and is renamed after the register. It is clocked from the
@@ -1506,15 +1521,18 @@ are tied low. The changed registers' D pins are then moved to the new logic,
 and frozen gates left driving nothing are removed up their cones. Spares,
 flip-flops, clock gates and macros are never removed.
 
-Repair then runs with every net and cell outside the changed logic set
-dont_touch. The frozen layout has nets inside the repair margins that sign-off
-passes, and the repair would otherwise buffer those too. It times the layout
-on placement estimates, because the frozen SPEF has no parasitics for the new
-nets and only the old pins of the nets that gained loads. Note that these
-estimates read better than the extraction after routing, so the stage's own
-extracted report must be checked before the layout is handed on. The new and
-resized cells are legalized with all other cells locked, the touched nets are
-routed again from the incremental global route, and the rows are filled.
+The new cells are legalized with all frozen cells locked, and repair then
+runs with every net and cell outside the changed logic set dont_touch. The
+frozen layout has nets inside the repair margins that sign-off passes, and the
+repair would otherwise buffer those too. It times the layout on placement
+estimates, because the frozen SPEF has no parasitics for the new nets and only
+the old pins of the nets that gained loads. These estimates read long wires
+short, so the repair works to 220 ps of slew, breaks wires over 60 um and
+keeps 40 ps of setup margin. With a spare reach of 40 um and the repair to the
+estimates alone, the first ECO read +6.5 ps of setup before routing and
+-401.7 ps after it (slice-ptp-eco-2). The new and resized cells are legalized
+again, the touched nets are routed again from the incremental global route,
+and the rows are filled.
 The stage writes ``5_3_eco.odb`` and reports the cells added, removed, resized
 and moved, the spares used, the nets routed again, the routing markers and the
 share of the slice's instances changed (``reports/5_3_eco_ptp.rpt``). It stops
@@ -1522,8 +1540,10 @@ when that share reaches 1%. Note that the detailed router visits the whole
 slice, however small the change, so the stage takes about as long as the
 frozen routed repair.
 
-The ECO stage, and the frozen ``flow/finish.tcl`` and ``flow/views.tcl`` after
-it, run in ``build/eco/layout``. There ``build/flow/flow_slice`` is the ECO's
+The ECO'd slice then takes the slice's own fix stage and threshold swap
+(``5_4_fix`` and ``5_5_vt``) on its extraction, as the frozen slice did.
+These stages, and the frozen ``flow/finish.tcl`` and ``flow/views.tcl`` after
+them, run in ``build/eco/layout``. There ``build/flow/flow_slice`` is the ECO's
 own folder, so the frozen scripts keep the level name ``flow_slice`` that the
 constraints, the routing layers and the GDS need, and write nothing into the
 frozen slice's folder.
@@ -1542,6 +1562,11 @@ frozen slice's folder.
    * - ``ptp-views-slice``
      - its timing views, LEF and copies of netlist, SPEF and GDS in
        ``views/``
+   * - ``ptp-final-top``
+     - the top with the ECO'd slice in all four instances, in
+       ``build/eco/top/build/flow/condor_ftu``: the top's own layout from its
+       fix stage, its threshold swap run again on the ECO'd slice's views, and
+       its finish stage with the ECO'd slice's GDS
 
 You can point the stage at other inputs with make variables:
 ``ECO_FROZEN_DB`` (the frozen ``6_final.odb``, with ``ECO_FROZEN_SPEF``

@@ -215,8 +215,10 @@ set fallback [centre [concat [dict values $gate_places] [dict values $flop_place
 
 # Take the nearest free spare of the gate's kind, or else add the patched netlist's cell there
 # A spare keeps its place and is only rewired; its inputs leave the cluster's tie net. A spare more
-# than 40 um away is left, because its wires would cost more delay than a new cell's legalization.
-set spare_reach [ord::microns_to_dbu 40]
+# than 10 um away is left, because its wires cost more delay than a new cell's legalization: with a
+# reach of 40 um, the PTP cone's gates on spares strung wires of up to 40 um between them, and setup
+# read -401.7 ps after routing (slice-ptp-eco-2).
+set spare_reach [ord::microns_to_dbu 10]
 proc take_spare {kind point} {
     global spares spare_reach
     if {![dict exists $spares $kind] || ![llength $point]} {
@@ -266,6 +268,24 @@ set renamed {}
 proc frozen_name {inst} {
     set name [$inst getName]
     return [expr {[dict exists $::renamed $name] ? [dict get $::renamed $name] : $name}]
+}
+
+# Legalize the new and resized cells with every frozen cell held in place
+proc legalize_new_cells {} {
+    global block cells
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [frozen_name $inst]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+            && [lindex [dict get $cells $name] 1] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
 }
 proc tie_net {value point name} {
     global added
@@ -423,12 +443,17 @@ while {[llength $work]} {
 }
 puts "eco: [llength $added] cells added, [llength $used_spares] spares used, [llength $removed] frozen cells removed"
 
+# Legalize the new cells, so that the repair below times them where they will stand
+legalize_new_cells
+
 # Repair slew, capacitance, setup and hold around the changed nets, on placement estimates
 # The frozen SPEF has no parasitics for the new nets and only the old pins of the nets that gained
 # loads, so a repair on it saw none of the ECO's slew: a port bit's inverter with eleven loads read
 # 305 ps only after extraction. Every other net and cell is set dont_touch for the repair. The frozen
 # layout holds nets within the margins below that sign-off passes, and repairing those too would
-# change many cells for nothing.
+# change many cells for nothing. The estimates read long wires short (381 ps of slew where the
+# extraction read 621 ps in slice-final-5), so the repair works to 220 ps, breaks wires over 60 um
+# and keeps 40 ps of setup margin: on the estimates alone it read +6.5 ps and the extraction -401.7.
 estimate_parasitics -placement
 set scope [changed_nets]
 set fenced {}
@@ -453,8 +478,10 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: repair kept to [dict size $scope] changed nets"
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100
+set_max_transition 220 [current_design]
+repair_design -max_wire_length 60 -slew_margin 0 -cap_margin 10
+set_max_transition 1000 [current_design]
+repair_timing -setup -setup_margin 40 -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin 10 -skip_buffer_removal
 foreach object $fenced {
     $object setDoNotTouch 0
@@ -463,19 +490,7 @@ puts [format "eco: repaired on placement estimates: worst setup slack %.1f ps, h
     [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Legalize only the new and resized cells
-set held {}
-foreach inst [$block getInsts] {
-    set name [frozen_name $inst]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
-        && [lindex [dict get $cells $name] 1] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
+legalize_new_cells
 check_placement
 global_connect
 

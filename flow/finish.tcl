@@ -6,6 +6,15 @@ source flow/tidy.tcl
 # Start from the routed layout, or from its timing repair where make names it
 load_built_checkpoint [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_2_route"}].odb
 
+# Bring the slice's abstract in the database up to the final slice LEF
+# The top is placed and routed on the slice's routed LEF, before the slice's threshold swap added
+# obstructions on the SLVT implant layers to its final LEF. The implants carry no routing, so the
+# database's abstract takes the final LEF's obstructions on any layer that it lacks; pins and
+# routing-layer obstructions must already agree.
+if {$level eq "condor_ftu"} {
+    sync_slice_abstract $slice_views/flow_slice.lef
+}
+
 # Tidy the netlist before it is written
 # Both steps find nothing in a layout stitched by the current flow/scan_stitch.tcl.
 remove_dangling_drivers

@@ -45,3 +45,48 @@ proc rename_scan_enable_nets {} {
     }
     puts "tidy: $renamed scan-enable nets renamed"
 }
+
+# Obstructions of one macro in a LEF file, by layer, in database units
+proc lef_obstructions {file macro} {
+    set dbu [ord::microns_to_dbu 1.0]
+    set stream [open $file]
+    set inside 0
+    set obstructions {}
+    set layer ""
+    foreach line [split [read $stream] "\n"] {
+        set words [regexp -all -inline {\S+} $line]
+        if {[lindex $words 0] eq "MACRO"} {
+            set inside [expr {[lindex $words 1] eq $macro}]
+        } elseif {$inside && [lindex $words 0] eq "OBS"} {
+            set inside 2
+        } elseif {$inside == 2 && [lindex $words 0] eq "LAYER"} {
+            set layer [lindex $words 1]
+        } elseif {$inside == 2 && [lindex $words 0] eq "RECT"} {
+            dict lappend obstructions $layer [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}]
+        } elseif {$inside == 2 && [lindex $words 0] eq "END"} {
+            set inside 0
+        }
+    }
+    close $stream
+    return $obstructions
+}
+
+# Give the flow_slice master the obstructions of a later LEF on the layers that it has none on
+proc sync_slice_abstract {file} {
+    set tech [ord::get_db_tech]
+    set master [[ord::get_db] findMaster flow_slice]
+    set present {}
+    foreach box [$master getObstructions] {
+        dict set present [[$box getTechLayer] getName] 1
+    }
+    set added 0
+    dict for {layer rects} [lef_obstructions $file flow_slice] {
+        if {[dict exists $present $layer]} continue
+        foreach rect $rects {
+            odb::dbBox_create $master [$tech findLayer $layer] {*}$rect
+            incr added
+        }
+        puts "flow: flow_slice abstract takes the final LEF's obstructions on $layer"
+    }
+    return $added
+}

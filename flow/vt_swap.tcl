@@ -21,15 +21,15 @@ proc slvt_master {master} {
     return [expr {$twin eq "NULL" ? "" : $twin}]
 }
 
-# Swap the data-path cells of every failing setup path at the slow corner, worst first, in rounds
-# until no path fails or no cell is left to swap. Clock-tree cells are left alone. Hold at both
-# corners is reported after each round, and a round that breaks hold is undone.
-proc swap_failing_paths {rounds {paths 2000}} {
+# Swap the data-path cells of every setup path under the margin at the slow corner, worst first, in
+# rounds until no path is left under it or no cell is left to swap. Clock-tree cells are left alone.
+# Hold at both corners is reported after each round.
+proc swap_failing_paths {rounds {margin 0.0} {paths 2000}} {
     set block [ord::get_db_block]
     set swapped {}
     for {set round 1} {$round <= $rounds} {incr round} {
         set failing [find_timing_paths -path_delay max -sort_by_slack -group_path_count $paths \
-            -endpoint_path_count 1 -slack_max 0.0 -corner slow]
+            -endpoint_path_count 1 -slack_max $margin -corner slow]
         if {![llength $failing]} break
         set this_round {}
         foreach path $failing {
@@ -153,4 +153,46 @@ proc swap_slow_clock_buffers {limit} {
         }
     }
     return $changed
+}
+
+# Clock buffers that feed only one SRAM take SLVT where that SRAM's data inputs miss hold
+# A later SRAM clock gives its inputs less hold, and their data paths may have no slower flavour left.
+# Each buffer on the SRAM's own branch, up to the first one that feeds more, takes SLVT; the change is
+# undone if setup fails.
+proc speed_macro_clocks {} {
+    set block [ord::get_db_block]
+    set macros {}
+    foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max 0.0 -corner fast] {
+        set inst [sta::sta_to_db_inst [[get_property $path endpoint] instance]]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            dict set macros [$inst getName] $inst
+        }
+    }
+    set changes {}
+    dict for {name macro} $macros {
+        set net [[$macro findITerm clk] getNet]
+        while {$net ne "NULL" && [llength [input_terms $net]] == 1} {
+            set driver [net_driver $net]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+            set twin [slvt_master [[$driver getMaster] getName]]
+            if {$twin ne ""} {
+                dict set changes [$driver getName] [[$driver getMaster] getName]
+                $driver swapMaster $twin
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+    if {$setup < 0} {
+        dict for {name master} $changes {
+            [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+        }
+        puts [format "vt: SRAM clock buffers undone: setup %.1f ps" $setup]
+        return 0
+    }
+    puts [format "vt: %d clock buffers of %d SRAMs to SLVT; setup %.1f ps, hold %.1f ps at FF" \
+        [dict size $changes] [dict size $macros] $setup $hold]
+    return [dict size $changes]
 }

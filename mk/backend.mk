@@ -17,13 +17,13 @@ VIEW_CORNERS := slow typical fast
 SLICE_VT := LVT RVT SLVT
 
 # Run one back-end stage of a level at both corners, logging beside its checkpoint and timing it
-# A third argument names the slice views that the top reads, the final ones by default, and a fourth
-# the threshold flavours, LVT and RVT by default.
+# A third argument names the slice views that the top reads, the final ones by default, a fourth
+# the threshold flavours, LVT and RVT by default, and a fifth the corners, slow and fast by default.
 define backend_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	@echo "flow: $(1) $(notdir $(basename $(2)))"
 	set -o pipefail; start=$$(date +%s); $(if $(4),VT_LIST="$(4)") \
-	LEVEL=$(1) THREADS=$(BACKEND_THREADS) CORNERS="$(BACKEND_CORNERS)" SLICE_VIEWS=$(if $(3),$(3),$(SLICE_VIEW_DIR)) ROUTED_STAGE=$(if $(filter flow_slice,$(1)),$(SLICE_ROUTED_STAGE),$(TOP_ROUTED_STAGE)) \
+	LEVEL=$(1) THREADS=$(BACKEND_THREADS) CORNERS="$(if $(5),$(5),$(BACKEND_CORNERS))" SLICE_VIEWS=$(if $(3),$(3),$(SLICE_VIEW_DIR)) ROUTED_STAGE=$(if $(filter flow_slice,$(1)),$(SLICE_ROUTED_STAGE),$(TOP_ROUTED_STAGE)) \
 	QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -gui -threads $(BACKEND_THREADS) $(2) 2>&1 \
 	    | tee $(FLOW_BUILD)/$(1)/logs/$(notdir $(basename $(2))).log \
@@ -46,10 +46,12 @@ backend-slice: final-slice views-slice
 # repair, which now times on the global router's guides and routes the whole slice again (slice-eco-9:
 # 0 markers, setup -91.9 ps and TNS -3,842 ps against -91.2 and -8,396 ps, clock skew 72 against 107 ps).
 # The top's repair likewise (top-eco-2: 0 markers against 9, setup -23.7 ps against -30.2 ps).
-# Each level then swaps cells on its failing paths to SLVT on the extracted layout (flow/vt_stage.tcl);
-# top-final-5 read -24.0 ps of setup at SS without it, on the final slice views.
-SLICE_ROUTED_STAGE ?= 5_4_vt
-TOP_ROUTED_STAGE ?= 5_4_vt
+# Each level then mends the nets that the repair's extraction reads over the slew limits, data and
+# clock, and routes only those (flow/fix_stage.tcl), and swaps cells on its failing paths to SLVT on
+# the extracted layout (flow/vt_stage.tcl); top-final-5 read -24.0 ps of setup at SS without the swap,
+# on the final slice views.
+SLICE_ROUTED_STAGE ?= 5_5_vt
+TOP_ROUTED_STAGE ?= 5_5_vt
 $(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/3_4_place.odb flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/cts.tcl)
 
@@ -64,7 +66,10 @@ $(SLICE_BUILD)/5_3_eco.odb: $(SLICE_BUILD)/5_2_route.odb flow/eco_clock.tcl flow
 	$(call backend_stage,flow_slice,flow/eco_clock.tcl)
 	$(call backend_stage,flow_slice,flow/eco_timing.tcl)
 
-$(SLICE_BUILD)/5_4_vt.odb: $(SLICE_BUILD)/5_3_eco.odb flow/vt_stage.tcl flow/vt_swap.tcl flow/grid_cleanup.tcl flow/grid_eco.tcl $(BACKEND_COMMON)
+$(SLICE_BUILD)/5_4_fix.odb: $(SLICE_BUILD)/5_3_eco.odb flow/fix_stage.tcl flow/clock_tree.tcl flow/grid_cleanup.tcl flow/grid_eco.tcl $(BACKEND_COMMON)
+	$(call backend_stage,flow_slice,flow/fix_stage.tcl,,,slow typical fast)
+
+$(SLICE_BUILD)/5_5_vt.odb: $(SLICE_BUILD)/5_4_fix.odb flow/vt_stage.tcl flow/vt_swap.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/vt_stage.tcl,,$(SLICE_VT))
 
 $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/$(SLICE_ROUTED_STAGE).odb flow/finish.tcl flow/tidy.tcl $(BACKEND_COMMON)
@@ -124,8 +129,11 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_grt.odb flow/detail_route.tcl $(TOP
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/eco_timing.tcl flow/grid_eco.tcl $(TOP_BACKEND_COMMON) $(SLICE_EARLY_VIEWS)
 	$(call backend_stage,condor_ftu,flow/eco_timing.tcl,$(SLICE_EARLY_DIR))
 
-$(TOP_BUILD)/5_4_vt.odb: $(TOP_BUILD)/5_3_eco.odb flow/vt_stage.tcl flow/vt_swap.tcl flow/grid_cleanup.tcl flow/grid_eco.tcl \
-  $(SLICE_FINAL_VIEWS) $(TOP_BACKEND_COMMON)
+$(TOP_BUILD)/5_4_fix.odb: $(TOP_BUILD)/5_3_eco.odb flow/fix_stage.tcl flow/clock_tree.tcl flow/grid_cleanup.tcl flow/grid_eco.tcl \
+  $(TOP_BACKEND_COMMON) $(SLICE_EARLY_VIEWS)
+	$(call backend_stage,condor_ftu,flow/fix_stage.tcl,$(SLICE_EARLY_DIR),,slow typical fast)
+
+$(TOP_BUILD)/5_5_vt.odb: $(TOP_BUILD)/5_4_fix.odb flow/vt_stage.tcl flow/vt_swap.tcl $(SLICE_FINAL_VIEWS) $(TOP_BACKEND_COMMON)
 	$(call backend_stage,condor_ftu,flow/vt_stage.tcl,,$(SLICE_VT))
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/$(TOP_ROUTED_STAGE).odb flow/finish.tcl flow/tidy.tcl $(SLICE_FINAL_VIEWS) $(SLICE_VIEW_DIR)/flow_slice.gds $(TOP_BACKEND_COMMON)

@@ -51,6 +51,17 @@ endef
 flat-timing:
 	$(call flat_sessions,flat,checks/flat_timing.tcl,$(FLAT_MODES),$(FLAT_CORNERS))
 
+# Flat timing and the clock check of the top with the ECO'd slice, from their own sign-off runs
+.PHONY: flat-timing-eco clock-tree-eco
+ECO_CHECKS := CHECKS_BUILD=build/checks_eco FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/condor_ftu_eco/layout/final.v \
+  FLAT_SLICE_NETLIST=$(SIGNOFF_OUT)/flow_slice_eco/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_OUT)/condor_ftu_eco/parasitics/%.spef \
+  FLAT_SLICE_SPEF=$(SIGNOFF_OUT)/flow_slice_eco/parasitics/%.spef
+flat-timing-eco:
+	$(MAKE) flat-timing $(ECO_CHECKS)
+
+clock-tree-eco:
+	$(MAKE) clock-tree $(ECO_CHECKS)
+
 # Clock insertion, skew and slew of both levels
 clock-tree:
 	$(call flat_sessions,clock,checks/clock_tree.tcl,$(CLOCK_MODES),$(CLOCK_CORNERS))

@@ -14,7 +14,8 @@ ECO_TOP_SOURCES := $(addprefix $(ECO_BUILD)/,$(TOP_RTL)) $(patsubst tb/%,$(ECO_T
   $(ECO_TB_DIR)/condor_ftu_tb.sv
 
 # A frozen run whose vectors PTP changes reads its ptp_ version instead (slice_ptp_parse.hex
-# for parse), and one run of PTP frames follows. ECO_VECTORS=frozen runs the frozen runs alone.
+# for parse), and the PTP runs follow, two in the slice and three at the top, so that neither
+# bench has more than 12 runs. ECO_VECTORS=frozen runs the frozen runs alone.
 comma := ,
 eco_test = $(patsubst +test=%,%,$(firstword $(subst $(comma), ,$(1))))
 eco_run = $(if $(wildcard tests/cases/$(1)_ptp_$(call eco_test,$(2)).hex),$(subst +test=,+test=ptp_,$(2)),$(2))
@@ -25,10 +26,7 @@ ECO_TOP_RUNS := $(TOP_RUNS)
 else
 ECO_SLICE_RUNS := $(foreach run,$(SLICE_RUNS),$(call eco_run,slice,$(run))) \
   +test=ptp,+verilator+rand+reset+2,+verilator+seed+20 \
-  +test=ptp_ether,+verilator+rand+reset+2,+verilator+seed+21 \
-  +test=ptp_udp,+verilator+rand+reset+2,+verilator+seed+22 \
-  +test=ptp_near,+verilator+rand+reset+2,+verilator+seed+23 \
-  +test=ptp_pressure,+verilator+rand+reset+2,+verilator+seed+24
+  +test=ptp_pressure,+verilator+rand+reset+2,+verilator+seed+21
 ECO_TOP_RUNS := $(foreach run,$(TOP_RUNS),$(call eco_run,top,$(run))) \
   +test=ptp,+verilator+rand+reset+2,+verilator+seed+20 \
   +test=ptp_stats,+verilator+rand+reset+2,+verilator+seed+21 \
@@ -82,7 +80,13 @@ ECO_SYNTH_OUT := $(ECO_SYNTH)/build/flow/flow_slice
 
 ptp-synth-slice: $(ECO_SYNTH_OUT)/1_synth.v
 
-$(ECO_SYNTH_OUT)/1_synth.v: $(ECO_BUILD)/patched flow/synth.tcl
+# The patched RTL's checksums change only with its content, so a change to the bench patch alone
+# leaves the ECO's netlist and layout as they are
+$(ECO_BUILD)/rtl.sha256: $(ECO_BUILD)/patched
+	cd $(ECO_BUILD) && sha256sum rtl/*.sv rtl/models/*.v > rtl.sha256.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SYNTH_OUT)/1_synth.v: $(ECO_BUILD)/rtl.sha256 flow/synth.tcl
 	@mkdir -p $(ECO_SYNTH_OUT)/logs
 	@echo "eco: flow_slice synthesis with the PTP change"
 	set -o pipefail; cd $(ECO_SYNTH) && LEVEL=flow_slice CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
@@ -103,14 +107,15 @@ ECO_FROZEN_NETLIST ?= $(SLICE_BUILD)/1_synth.v
 ECO_PATCHED_NETLIST ?= $(ECO_SYNTH_OUT)/1_synth.v
 ECO_THREADS ?= 4
 
-# Run one stage of the ECO'd slice in its own folder; a second argument names the corners
+# Run one stage of the ECO'd slice in its own folder; a second argument names the view's corner, a
+# third the corners of a stage that reads more than the default two
 define eco_stage
 	@mkdir -p $(ECO_LAYOUT_OUT)/logs
 	@ln -sfn $(CURDIR)/flow $(ECO_LAYOUT)/flow
 	@ln -sfn $(CURDIR)/constraints $(ECO_LAYOUT)/constraints
 	@echo "eco: flow_slice $(notdir $(basename $(1)))$(if $(2), $(2))"
 	set -o pipefail; start=$$(date +%s); cd $(ECO_LAYOUT) && \
-	LEVEL=flow_slice THREADS=$(ECO_THREADS) CORNERS="$(if $(2),$(2),$(BACKEND_CORNERS))" ROUTED_STAGE=5_3_eco VT_LIST="$(SLICE_VT)" \
+	LEVEL=flow_slice THREADS=$(ECO_THREADS) CORNERS="$(if $(3),$(3),$(if $(2),$(2),$(BACKEND_CORNERS)))" ROUTED_STAGE=5_5_vt VT_LIST="$(SLICE_VT)" \
 	ECO_FROZEN_DB=$(abspath $(ECO_FROZEN_DB)) ECO_FROZEN_SPEF=$(abspath $(ECO_FROZEN_SPEF)) \
 	ECO_FROZEN_NETLIST=$(abspath $(ECO_FROZEN_NETLIST)) ECO_PATCHED_NETLIST=$(abspath $(ECO_PATCHED_NETLIST)) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui -threads $(ECO_THREADS) $(1) 2>&1 \
@@ -129,7 +134,17 @@ $(ECO_LAYOUT_OUT)/5_3_eco.odb: $(ECO_FROZEN_DB) $(ECO_FROZEN_NETLIST) $(ECO_PATC
   flow/eco_cones.py $(BACKEND_COMMON)
 	$(call eco_stage,flow/eco_ptp.tcl)
 
-$(ECO_LAYOUT_OUT)/6_final.gds: $(ECO_LAYOUT_OUT)/5_3_eco.odb flow/finish.tcl flow/tidy.tcl $(BACKEND_COMMON)
+# The ECO'd nets then take the slice's own last stages: slew mending on the extraction, and the
+# threshold swap of the cells on paths that still fail
+$(ECO_LAYOUT_OUT)/5_4_fix.odb: $(ECO_LAYOUT_OUT)/5_3_eco.odb flow/fix_stage.tcl flow/clock_tree.tcl $(BACKEND_COMMON)
+	$(call eco_stage,flow/fix_stage.tcl,,slow typical fast)
+
+$(ECO_LAYOUT_OUT)/5_5_vt.odb: $(ECO_LAYOUT_OUT)/5_4_fix.odb flow/vt_stage.tcl flow/vt_swap.tcl $(BACKEND_COMMON)
+	$(call eco_stage,flow/vt_stage.tcl)
+
+$(ECO_LAYOUT_OUT)/5_5_vt.odb: export VT_MARGIN_PS := 0
+
+$(ECO_LAYOUT_OUT)/6_final.gds: $(ECO_LAYOUT_OUT)/5_5_vt.odb flow/finish.tcl flow/tidy.tcl $(BACKEND_COMMON)
 	$(call eco_stage,flow/finish.tcl)
 
 $(ECO_LAYOUT_OUT)/6_final.odb $(ECO_LAYOUT_OUT)/6_final.spef $(ECO_LAYOUT_OUT)/6_final.v: $(ECO_LAYOUT_OUT)/6_final.gds ;
@@ -138,3 +153,53 @@ $(ECO_LAYOUT_OUT)/views/flow_slice_%.lib: $(ECO_LAYOUT_OUT)/6_final.gds flow/vie
 	$(call eco_stage,flow/views.tcl,$*)
 
 $(ECO_LAYOUT_OUT)/views/flow_slice.lef $(ECO_LAYOUT_OUT)/views/flow_slice.gds: $(ECO_LAYOUT_OUT)/views/flow_slice_slow.lib ;
+
+# The top with the ECO'd slice in all four instances
+# The top's own layout stays as it is up to its threshold swap, which runs again on the ECO'd slice's
+# views, and its finish stage merges the ECO'd slice's GDS. Both run in $(ECO_TOP_LAYOUT), whose
+# build/flow/condor_ftu starts from copies of the top's fix stage.
+ECO_TOP_LAYOUT ?= $(ECO_BUILD)/top
+ECO_TOP_OUT := $(ECO_TOP_LAYOUT)/build/flow/condor_ftu
+ECO_SLICE_VIEWS := $(ECO_LAYOUT_OUT)/views
+ECO_SLICE_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(ECO_SLICE_VIEWS)/flow_slice_$(corner).lib) $(ECO_SLICE_VIEWS)/flow_slice.gds
+
+define eco_top_stage
+	@mkdir -p $(ECO_TOP_OUT)/logs
+	@ln -sfn $(CURDIR)/flow $(ECO_TOP_LAYOUT)/flow
+	@ln -sfn $(CURDIR)/constraints $(ECO_TOP_LAYOUT)/constraints
+	@echo "eco: condor_ftu $(notdir $(basename $(1)))"
+	set -o pipefail; start=$$(date +%s); cd $(ECO_TOP_LAYOUT) && \
+	LEVEL=condor_ftu THREADS=$(ECO_THREADS) CORNERS="$(BACKEND_CORNERS)" ROUTED_STAGE=5_5_vt VT_LIST="$(SLICE_VT)" \
+	SLICE_VIEWS=$(abspath $(ECO_SLICE_VIEWS)) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui -threads $(ECO_THREADS) $(1) 2>&1 \
+	    | tee build/flow/condor_ftu/logs/$(notdir $(basename $(1))).log \
+	    | { grep -E '^(eco|flow|vt|macros|supplies|constraints|stream|Error|\[ERROR)|^[0-9]_[0-9a-z_]+:' || true; }; \
+	echo "eco: condor_ftu $(notdir $(basename $(1))) took $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: ptp-final-top
+ptp-final-top: $(ECO_TOP_OUT)/6_final.gds
+
+$(ECO_TOP_OUT)/5_4_fix.odb: $(TOP_BUILD)/5_4_fix.odb
+	@mkdir -p $(ECO_TOP_OUT)/reports
+	cp $(TOP_BUILD)/5_4_fix.odb $(TOP_BUILD)/5_4_fix.spef $(ECO_TOP_OUT)/
+
+$(ECO_TOP_OUT)/5_5_vt.odb: $(ECO_TOP_OUT)/5_4_fix.odb flow/vt_stage.tcl flow/vt_swap.tcl $(ECO_SLICE_VIEW_FILES) $(TOP_BACKEND_COMMON)
+	$(call eco_top_stage,flow/vt_stage.tcl)
+
+$(ECO_TOP_OUT)/6_final.gds: $(ECO_TOP_OUT)/5_5_vt.odb flow/finish.tcl flow/tidy.tcl $(ECO_SLICE_VIEW_FILES) $(TOP_BACKEND_COMMON)
+	$(call eco_top_stage,flow/finish.tcl)
+
+$(ECO_TOP_OUT)/6_final.odb $(ECO_TOP_OUT)/6_final.spef $(ECO_TOP_OUT)/6_final.v: $(ECO_TOP_OUT)/6_final.gds ;
+
+# The late change: the ECO'd slice, then the top with it, then flat timing and the clock check on both
+.PHONY: signoff-eco signoff-eco-slice signoff-eco-top
+signoff-eco:
+	$(MAKE) signoff-eco-slice
+	$(MAKE) signoff-eco-top
+	$(MAKE) -k flat-timing-eco clock-tree-eco
+
+signoff-eco-slice: $(ECO_LAYOUT_OUT)/6_final.gds $(ECO_SLICE_VIEW_FILES)
+	signoff run signoff/flow_slice_eco.toml
+
+signoff-eco-top: $(ECO_TOP_OUT)/6_final.gds
+	signoff run signoff/condor_ftu_eco.toml

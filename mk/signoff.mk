@@ -48,6 +48,7 @@ signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
 	$(MAKE) -k own-checks
+	$(MAKE) signoff-eco
 
 # The slice's whole run, which the top's levels check reads
 signoff-slice: build/flow/flow_slice/6_final.gds $(SLICE_FINAL_VIEWS)
