@@ -6,9 +6,16 @@
 # check (checks/slvt_share.py) holds the share to 28% of the level's cells.
 source flow/common.tcl
 source flow/backend.tcl
-load_built_checkpoint 5_4_fix.odb
+# The top starts from its routed-layout repair, since its fix stage has not routed clean (top-fix-3),
+# and then takes back the repair's shapes on the stores' own straps here
+set from [expr {[info exists ::env(VT_FROM)] ? $::env(VT_FROM) : "5_4_fix"}]
+load_built_checkpoint $from.odb
 foreach corner $corners {
-    read_spef -corner $corner $out/5_4_fix.spef
+    read_spef -corner $corner $out/$from.spef
+}
+if {$from eq "5_3_eco"} {
+    source flow/grid_cleanup.tcl
+    remove_macro_strap_extensions
 }
 source flow/clock_tree.tcl
 source flow/vt_swap.tcl
@@ -36,7 +43,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "vt: %d SLVT cells of %d (%.1f%%)" $slvt $total [expr {100.0 * $slvt / $total}]]
 write_db $out/5_5_vt.odb
-file copy -force $out/5_4_fix.spef $out/5_5_vt.spef
+file copy -force $out/$from.spef $out/5_5_vt.spef
 report_clock_tree 5_5_vt
 report_corners 5_5_vt
 report_worst_paths 5_5_vt

@@ -133,8 +133,14 @@ $(TOP_BUILD)/5_4_fix.odb: $(TOP_BUILD)/5_3_eco.odb flow/fix_stage.tcl flow/clock
   $(TOP_BACKEND_COMMON) $(SLICE_EARLY_VIEWS)
 	$(call backend_stage,condor_ftu,flow/fix_stage.tcl,$(SLICE_EARLY_DIR),,slow typical fast)
 
-$(TOP_BUILD)/5_5_vt.odb: $(TOP_BUILD)/5_4_fix.odb flow/vt_stage.tcl flow/vt_swap.tcl $(SLICE_FINAL_VIEWS) $(TOP_BACKEND_COMMON)
+# The top's fix stage is left out of its chain: it cleared the slew misses but left 172 router
+# markers in the strip after three passes that stopped on pins without access (top-fix-3)
+TOP_VT_FROM ?= 5_3_eco
+$(TOP_BUILD)/5_5_vt.odb: $(TOP_BUILD)/$(TOP_VT_FROM).odb flow/vt_stage.tcl flow/vt_swap.tcl flow/grid_cleanup.tcl \
+  $(SLICE_FINAL_VIEWS) $(TOP_BACKEND_COMMON)
 	$(call backend_stage,condor_ftu,flow/vt_stage.tcl,,$(SLICE_VT))
+
+$(TOP_BUILD)/5_5_vt.odb: export VT_FROM := $(TOP_VT_FROM)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/$(TOP_ROUTED_STAGE).odb flow/finish.tcl flow/tidy.tcl $(SLICE_FINAL_VIEWS) $(SLICE_VIEW_DIR)/flow_slice.gds $(TOP_BACKEND_COMMON)
 	$(call backend_stage,condor_ftu,flow/finish.tcl,,$(SLICE_VT))

@@ -157,7 +157,7 @@ $(ECO_LAYOUT_OUT)/views/flow_slice.lef $(ECO_LAYOUT_OUT)/views/flow_slice.gds: $
 # The top with the ECO'd slice in all four instances
 # The top's own layout stays as it is up to its threshold swap, which runs again on the ECO'd slice's
 # views, and its finish stage merges the ECO'd slice's GDS. Both run in $(ECO_TOP_LAYOUT), whose
-# build/flow/condor_ftu starts from copies of the top's fix stage.
+# build/flow/condor_ftu starts from copies of the stage that the top's threshold swap starts from.
 ECO_TOP_LAYOUT ?= $(ECO_BUILD)/top
 ECO_TOP_OUT := $(ECO_TOP_LAYOUT)/build/flow/condor_ftu
 ECO_SLICE_VIEWS := $(ECO_LAYOUT_OUT)/views
@@ -179,12 +179,14 @@ endef
 .PHONY: ptp-final-top
 ptp-final-top: $(ECO_TOP_OUT)/6_final.gds
 
-$(ECO_TOP_OUT)/5_4_fix.odb: $(TOP_BUILD)/5_4_fix.odb
+$(ECO_TOP_OUT)/$(TOP_VT_FROM).odb: $(TOP_BUILD)/$(TOP_VT_FROM).odb
 	@mkdir -p $(ECO_TOP_OUT)/reports
-	cp $(TOP_BUILD)/5_4_fix.odb $(TOP_BUILD)/5_4_fix.spef $(ECO_TOP_OUT)/
+	cp $(TOP_BUILD)/$(TOP_VT_FROM).odb $(TOP_BUILD)/$(TOP_VT_FROM).spef $(ECO_TOP_OUT)/
 
-$(ECO_TOP_OUT)/5_5_vt.odb: $(ECO_TOP_OUT)/5_4_fix.odb flow/vt_stage.tcl flow/vt_swap.tcl $(ECO_SLICE_VIEW_FILES) $(TOP_BACKEND_COMMON)
+$(ECO_TOP_OUT)/5_5_vt.odb: $(ECO_TOP_OUT)/$(TOP_VT_FROM).odb flow/vt_stage.tcl flow/vt_swap.tcl $(ECO_SLICE_VIEW_FILES) $(TOP_BACKEND_COMMON)
 	$(call eco_top_stage,flow/vt_stage.tcl)
+
+$(ECO_TOP_OUT)/5_5_vt.odb: export VT_FROM := $(TOP_VT_FROM)
 
 $(ECO_TOP_OUT)/6_final.gds: $(ECO_TOP_OUT)/5_5_vt.odb flow/finish.tcl flow/tidy.tcl $(ECO_SLICE_VIEW_FILES) $(TOP_BACKEND_COMMON)
 	$(call eco_top_stage,flow/finish.tcl)

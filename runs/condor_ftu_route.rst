@@ -453,3 +453,54 @@ The frozen outline, pins and pin order hold, and the change stays within its
 1% goals. The ECO's bench has 15 runs against the limit of 12 in the design
 check (the six PTP runs on top of the frozen bench's nine); the configuration
 has no pending list of its own yet.
+
+Fix stage, runs top-fix-1 to top-fix-3
+--------------------------------------
+
+``flow/fix_stage.tcl`` on ``top-eco-2`` with its extraction, 6 threads. The
+extraction reads 275 pins over 290 ps at SS on 112 data nets (long strip nets
+with weak drivers and the slices' ``cfg_rdata`` outputs), which the stage
+repairs with every other net held (302 buffers in 111 nets).
+
+.. list-table:: Fix stage attempts at the top
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Run
+     - Clock fix
+     - Result
+   * - top-fix-1
+     - clock nets over 58 ps at SS: 18 drivers upsized (the store clock
+       buffers among them) and a repeater on half of port 2's leaf net
+     - 0 pins over 320 ps; setup -14.2 ps, hold -7.3 ps at SS and -12.3 ps
+       at FF; after the threshold swap on the slice-final-5 views, setup
+       +6.3 ps and hold -4.0 ps at FF on a scan path of egress 0 whose
+       clocks now stood 69 ps apart. Rejected: the slow corner reads the
+       top's drive-dominated clock nets 1.3 times their typical slew, so the
+       stage changed nets that met the limit.
+   * - top-fix-2
+     - clock nets over 58 ps at TT: 2 drivers upsized
+     - stopped during its route to add the hold repair
+   * - top-fix-3
+     - as top-fix-2, with the hold repair (4 buffers) and 428 nets routed
+       again
+     - 0 pins over 320 ps, but 172 router markers after three routing
+       passes, each of which stopped on a flop pin without an access point
+       (``emu_tdata[90]_reg/SE``, ``u_egress1.count_value[4][22]_reg/SI``,
+       ``u_egress2.h0_data[70]_reg/SE``), clock slew 79.3 ps at TT at a leaf
+       of port 2 whose net was routed again, hold -4.1 ps at FF
+       (4,641 s)
+
+.. code-block:: text
+
+   5_4_fix: 172 routing markers left
+   5_4_fix: 0 pins over 320 ps at the slow corner after extraction
+   5_4_fix: worst clock slew 79.3 ps at the typical corner at clkbuf_leaf_17_u_egress2.h0_clock/A
+   5_4_fix: slow setup -14.2 tns -87.2 hold 22.8; fast setup 224.2 hold -4.1 hold_tns -11.9; 4641 s
+
+The top's fix stage is therefore left out of its chain (``TOP_VT_FROM =
+5_3_eco`` in ``mk/backend.mk``), and the top's threshold swap starts from its
+routed-layout repair as before. The slew misses stay open at the top. The
+legalizer stood new buffers beside flops whose scan pins then had no access
+point, and each such stop costs a routing pass of 15 minutes; the repair needs
+its new cells kept off the flops' pin columns, which has not been tried.

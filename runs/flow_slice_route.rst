@@ -276,3 +276,62 @@ density: the four table SRAMs in two columns, the stats SRAM at the south-east
 and the logic between them.
 
 .. image:: pictures/flow_slice_final.png
+
+Fix stage, runs slice-fix-1 to slice-fix-3
+------------------------------------------
+
+``flow/fix_stage.tcl`` (``5_4_fix``) on ``slice-eco-9`` with its extraction,
+8 threads, then the threshold swap (``5_5_vt``). The stage reads the slow
+corner's slew on the extraction, which the repair's guides had passed: 68 pins
+over 290 ps on 17 data nets, the worst 621 ps on the loads of the three nets
+that the repair split off SRAM outputs (fanout 10 and 11, 158 to 182 um of
+half-perimeter). Placement estimates read the same pins at 381 ps, about 60%
+of the extraction, so the stage repairs them to 220 ps on the estimates with
+wires broken at 60 um, with every other net and cell held (28 buffers in 14
+nets, 2 cells resized).
+
+.. list-table:: Fix stage attempts
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Run
+     - Clock fix
+     - Result after the fix and the swap
+   * - slice-fix-1
+     - clock nets over 58 ps at SS; the SRAM feed (93 ps at TT) split at
+       its middle by a BUFx12f, the class registers' gated leaf (62.8 ps)
+       split in half
+     - 0 pins over 320 ps, clock slew 58 ps at SS; swap: setup +1.8 ps,
+       hold -3.4 ps at FF on eight data inputs of table SRAM 0, whose clock
+       the repeater made about 30 ps later
+   * - slice-fix-2
+     - clock nets over 58 ps at TT; the SRAM's clock buffer moved halfway up
+       its feed instead of a repeater
+     - rejected: the SRAM's clock pin read 145 ps and hold -21.8 ps at FF
+       before the swap, -11.1 ps after
+   * - slice-fix-3
+     - as slice-fix-1, judged at TT, with a hold repair on estimates after
+       the edits (3 buffers); the swap then gives the SRAM's own clock branch
+       (3 buffers) SLVT where its inputs miss hold
+     - 0 pins over 320 ps, clock slew 50.6 ps at TT at ``clkbuf_sram_0/A``;
+       setup +10.5 ps at SS, hold +0.5 ps at FF (slice-final-6)
+
+.. code-block:: text
+
+   fix: clock net clknet_5_7__leaf_clk (BUFx16f_ASAP7_75t_L, 93.0 ps at clkbuf_sram_0/A): 1 of 1 loads moved to fix_clock_repeater_16172
+   fix: clock net clknet_3_2_0_u_slice_regs.g_class\[0\].active_clk (BUFx12f_ASAP7_75t_L, 61.2 ps at class_rule0[28]_reg/CLK): 8 of 15 loads moved to fix_clock_repeater_16173
+   fix: 68 pins over 290 ps at the slow corner on 17 data nets
+   5_4_fix: 0 routing markers left
+   5_4_fix: 0 pins over 320 ps at the slow corner after extraction
+   5_4_fix: worst clock slew 50.6 ps at the typical corner at clkbuf_sram_0/A
+   5_4_fix: slow setup -83.1 tns -3812.0 hold 18.4; fast setup 124.6 hold -10.8 hold_tns -206.3; 1534 s
+   vt: round 3, 3 failing paths, 8 cells to SLVT; setup 1.7 ps, hold -17.8 ps at FF, 18.4 ps at SS
+   vt: hold round 3, 8 failing paths, 1 cells slower; setup 1.8 ps, hold -3.4 ps at FF
+   vt: 3 clock buffers of 1 SRAMs to SLVT; setup 10.5 ps, hold 0.5 ps at FF
+   vt: 1374 SLVT cells of 46439 (3.0%)
+   6_final: slow setup 10.5 tns 0.0 hold 18.4 hold_tns 0.0; fast setup 151.6 tns 0.0 hold 0.5 hold_tns 0.0
+
+The fix stage took 1,534 s (its detailed route visits the whole slice for 54
+nets), the swap 117 s and the finish 294 s. The swap now keeps 10 ps of setup
+margin, which it reached once the SRAM's branch took SLVT, since that branch
+also clocks the SRAM whose read path was the worst.
