@@ -23,6 +23,7 @@ report_corners 5_5_before
 # Sign-off bounds the clock slew at 60 ps at the typical corner, which read 0.94 of the slow corner's
 # at the pin that broke it (64.1 ps at TT in slice-signoff-5)
 puts "vt: [swap_slow_clock_buffers 60] clock buffers to SLVT"
+swap_slew_drivers
 # The slice keeps 10 ps and the top 5 ps of setup margin for flat timing, which read the slice's
 # boundary paths 6.1 ps worse than either level alone (top-final-6 with slice-final-5). A late change
 # sets its own margin (VT_MARGIN_PS), since every cell that it swaps counts against its 1% of changes.

@@ -196,3 +196,43 @@ proc speed_macro_clocks {} {
         [dict size $changes] [dict size $macros] $setup $hold]
     return [dict size $changes]
 }
+
+# Drivers of nets over the slew limit on the extraction take SLVT, which drives the same wire faster
+# At the top, 65 pins of long strip nets with weak drivers (INVx1, OAI22x1, SDFHx1) read up to 388 ps
+# at SS (top-signoff-8). Clock nets and macro outputs are left alone. Returns the cells swapped.
+proc swap_slew_drivers {} {
+    set report $::out/reports/vt_slew.rpt
+    report_check_types -max_slew -violators -scenes slow -max_count 100000 > $report
+    set file [open $report]
+    set nets {}
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^(\S+/\S+)\s.*VIOLATED} $line -> pin]} {
+            foreach net [get_nets -quiet -of [get_pins -quiet $pin]] {
+                dict set nets [get_full_name $net] $net
+            }
+        }
+    }
+    close $file
+    set swapped {}
+    dict for {name net} $nets {
+        foreach driver [get_pins -quiet -of $net -filter "direction == output"] {
+            set inst [sta::sta_to_db_inst [$driver instance]]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+            set output NULL
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal]} {
+                    set output [$term getNet]
+                }
+            }
+            if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} continue
+            set twin [slvt_master [[$inst getMaster] getName]]
+            if {$twin eq ""} continue
+            dict set swapped [$inst getName] [[$inst getMaster] getName]
+            $inst swapMaster $twin
+        }
+    }
+    puts [format "vt: %d drivers of %d nets over the slew limit to SLVT; setup %.1f ps, hold %.1f ps at FF" \
+        [dict size $swapped] [dict size $nets] [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+    return $swapped
+}

@@ -219,3 +219,58 @@ the SRAMs' own straps taken back. The two failed checks are only the pending
 rows that nothing fails under any more; they were removed. What remains open:
 the 31 slew pins of the three split nets, the clock slew of one gated leaf at
 TT (62.8 ps), and the rtl check's register matching.
+
+Runs slice-signoff-7 and slice-signoff-8
+----------------------------------------
+
+Both on ``slice-final-6``, the slice finished from its fix stage and threshold
+swap (``runs/flow_slice_route.rst``), with ``signoff run
+signoff/flow_slice.toml -j 6 --record`` and ``-j 4 --record``. The first
+failed only on the slew and clock-slew rows of ``signoff/pending``, under
+which nothing failed any more, so they were removed, and the second is the
+record:
+
+.. code-block:: text
+
+   SIGNOFF OPEN flow_slice (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - slice-signoff-6
+     - slice-signoff-8
+   * - setup at SS, hold at FF
+     - +0.065 ps, +0.6 ps
+     - +10.5 ps (table SRAM 3 to ``s6_hit[6]``), +0.5 ps (stats SRAM input)
+   * - slew at SS
+     - 31 pins over 320 ps, worst 621 ps
+     - 0 pins over, worst 313 ps
+   * - clock slew at TT, port skew at SS
+     - 62.81 ps, 40.7 ps
+     - 48.8 ps, 40.5 ps
+   * - IR drop VDD, VSS; power
+     - 0.42%, 0.37%; 45.5 mW
+     - 0.44%, 0.39%; 45.54 mW
+   * - routing, DRC, LVS, equiv, gatesim, coverage, mutants
+     - pass
+     - pass
+   * - rtl
+     - open
+     - open: 512 registers and 40 SRAM inputs differ, from 16 RTL registers
+       without a partner
+
+The rtl miss comes from synthesis. Yosys's ``opt_merge`` joins flip-flops
+with equal next states under one name: the five bits of
+``u_verdict_unit.session_take_pending_class`` into ``u_flow_table.result_class``,
+``update_valid`` into ``vrd_valid``, ``u_hdr_capture.forward_user`` into
+``length_bad``, the four ``u_hdr_capture.flight`` bits into the header valid
+stages and ``u_lookup_queue.count[0]`` into ``queue_free[0]``. A ``keep``
+attribute on the flip-flops from ``proc`` until they are mapped kept all 12
+bits apart in a trial synthesis of the frozen RTL (37,299 cells against
+37,230), and the rtl check then passed on that netlist with 6,651 of 6,651
+registers and 821 of 821 SRAM inputs proved (``--only rtl`` on an unplaced
+database of the netlist). The same check on the frozen netlist failed as
+above. The change needs the slice built again from synthesis, which the frozen
+slice and its late change do not take, so the row stays in
+``signoff/pending``.

@@ -1087,3 +1087,135 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 0
      - 23,812 (die)
      - condor_ftu_route.rst
+   * - slice-fix-1
+     - slice
+     - 76f25e6, 3e917ca (first form)
+     - fix stage on slice-eco-9: 68 slew pins on 17 nets repaired, SRAM clock feed split by a repeater (0 pins over 320 ps after); swap after it: hold -3.4 ps at FF at table SRAM 0's inputs; superseded
+     - +1.8 (after swap)
+     - 0.0
+     - -3.4 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - flow_slice_route.rst
+   * - slice-fix-2
+     - slice
+     - 76f25e6, 3e917ca (first form)
+     - fix stage with the SRAM's clock buffer moved halfway up its feed: its SRAM clock pin read 145 ps; rejected
+     - +10.5 (after swap)
+     - 0.0
+     - -11.1 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - flow_slice_route.rst
+   * - slice-fix-3
+     - slice
+     - 76f25e6, 3e917ca
+     - fix stage: 28 buffers in 14 slew nets, two clock repeaters, 3 hold buffers, 54 nets routed again; 0 pins over 320 ps, clock slew 50.6 ps at TT
+     - -83.1
+     - -3,812
+     - -10.8 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - flow_slice_route.rst
+   * - slice-vt-3
+     - slice
+     - 76f25e6, 3e917ca
+     - threshold swap on slice-fix-3 with 10 ps margin: 1,414 cells and the SRAM's own clock branch (3 buffers) to SLVT, 110 cells slower for hold, 3.0% SLVT
+     - +10.5
+     - 0.0
+     - +0.5 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - flow_slice_route.rst
+   * - slice-final-6
+     - slice
+     - 76f25e6, 3e917ca
+     - fill, GDS, extraction and views of slice-vt-3
+     - +10.5
+     - 0.0
+     - +0.5 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - flow_slice_route.rst
+   * - slice-signoff-7
+     - slice
+     - 76f25e6, 3e917ca
+     - whole sign-off of slice-final-6 (FAIL only on the slew and clock rows of signoff/pending that nothing failed under, removed; open: rtl); slew, clocks, setup, hold, IR, DRC, LVS pass
+     - pass (SS)
+     - -
+     - pass (FF)
+     - -
+     - 0 rule markers
+     - 23,812 (die)
+     - flow_slice_signoff.rst
+   * - slice-signoff-8
+     - slice
+     - 76f25e6, 193d8b8
+     - whole sign-off of slice-final-6, recorded: SIGNOFF OPEN, 27 checks pass, open: rtl; setup +10.5 ps, hold +0.5 ps, worst slew 313 ps, clock slew 48.8 ps at TT, IR 0.44% and 0.39%, 45.54 mW
+     - +10.5 (SS)
+     - -
+     - +0.5 (FF)
+     - -
+     - 0 rule markers
+     - 23,812 (die)
+     - flow_slice_signoff.rst
+   * - top-fix-1
+     - top
+     - 160d911, 3e917ca (first form)
+     - fix stage on top-eco-2 judged at SS: 18 clock drivers upsized; swap after it on slice-final-5 views: hold -4.0 ps at FF; rejected
+     - +6.3 (after swap)
+     - 0.0
+     - -4.0 (FF)
+     - -
+     - 0
+     - 120,904 (die)
+     - condor_ftu_route.rst
+   * - top-fix-3
+     - top
+     - 160d911, 3e917ca
+     - fix stage judged at TT: 302 buffers in 111 slew nets, 428 nets routed again; three routing passes stopped on pins without access; left out of the chain
+     - -14.2
+     - -87.2
+     - -4.1 (FF)
+     - -
+     - 172 router markers
+     - 120,904 (die)
+     - condor_ftu_route.rst
+   * - top-vt-2
+     - top
+     - 160d911, 193d8b8
+     - threshold swap on top-eco-2 with the slice-final-6 views and 5 ps margin: 19 clock buffers and 91 cells to SLVT
+     - +5.1
+     - 0.0
+     - +5.5 (FF)
+     - -
+     - 0
+     - 120,904 (die)
+     - condor_ftu_route.rst
+   * - top-final-7
+     - top
+     - 160d911, 193d8b8
+     - fill, GDS and extraction of top-vt-2; the slice abstract takes the final LEF's SLVT implant obstructions
+     - +5.1
+     - 0.0
+     - +5.5 (FF)
+     - -
+     - 0
+     - 120,904 (die)
+     - condor_ftu_route.rst
+   * - slice-ptp-eco-3
+     - slice (PTP ECO)
+     - 76f25e6 with eco/ptp.patch, 193d8b8
+     - PTP ECO on slice-final-6: spares within 10 um (1 used), 114 cells added with the repair, legalized before a repair to 220 ps with 40 ps margin; 150 of 46,444 instances changed (0.323%), 229 nets routed again
+     - -333.7
+     - -2,560
+     - +0.5 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - condor_ftu_route.rst
