@@ -328,3 +328,39 @@ LEF has obstructions on the SLVT implant layers, and the top was placed and
 routed on the slice's earlier LEF. The 65 slew pins lie on east-west nets of
 the strip 67 to 229 um long with weak drivers, which the repair passed on the
 global router's estimate.
+
+Run top-signoff-8
+-----------------
+
+``signoff run signoff/condor_ftu.toml -j 8 --record`` on ``top-final-7``: the
+top's routed-layout repair (``top-eco-2``), its threshold swap on the
+``slice-final-6`` views (``top-vt-2``) and its finish, which gave the slice
+abstract in the database the final slice LEF's SLVT implant obstructions.
+
+.. code-block:: text
+
+   SIGNOFF FAIL condor_ftu (not signed off): 23 passed; failed: macros; open: routing, ir, drc, electrical, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - pass: setup +5.1 ps at SS (``u_egress2.grant_reg`` to a store's
+       ``ren_in``), hold +5.5 ps at FF
+   * - clocks
+     - pass: clock slew 33.2 ps at TT at the sinks, port skew 17.7 ps at SS
+   * - macros
+     - ``lef/flow_slice`` now passes; the check fails only on the pending
+       row for it, under which nothing fails any more (removed)
+   * - electrical
+     - 65 pins over 320 ps at SS (worst 387.6 ps), none at TT or FF
+   * - ir
+     - 2.36% on VDD, 2.47% on VSS against 2% (review finding R42)
+   * - routing, drc
+     - the same single M1 minimum-area marker on a clock net
+   * - levels
+     - the slice's run slice-signoff-8 says OPEN
+   * - lvs, equiv, rtl, gatesim, crossings, power (304.8 mW), goals
+     - pass

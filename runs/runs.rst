@@ -1219,3 +1219,14 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 0
      - 23,812 (die)
      - condor_ftu_route.rst
+   * - top-signoff-8
+     - top
+     - 160d911, 193d8b8
+     - whole sign-off of top-final-7, recorded (FAIL: macros only on its stale pending row, removed; open: routing and drc 1 M1 area marker, ir 2.36% VDD and 2.47% VSS, electrical 65 slew pins, levels); setup, hold, clocks, LVS and the slice LEF pass
+     - +5.1 (SS)
+     - -
+     - +5.5 (FF)
+     - -
+     - 1 rule marker, DRC 1 marker
+     - 120,904 (die)
+     - condor_ftu_signoff.rst
