@@ -1386,14 +1386,20 @@ Each level finishes in four steps after its detailed route.
   own ladder, and where the wire dominates, a repeater takes the far half of
   its loads. Only the nets that changed are routed again. The stage also takes
   back the strap shapes that the repair laid on the SRAMs' own straps
-  (``flow/grid_cleanup.tcl``).
+  (``flow/grid_cleanup.tcl``). At the top the stage cleared every slew miss,
+  but its route stopped three times on flop pins that new buffers had left
+  without an access point and ended with 172 markers (top-fix-3), so the top
+  goes from its repair straight to the threshold swap (``TOP_VT_FROM`` in
+  ``mk/backend.mk``).
 - A threshold swap (``flow/vt_stage.tcl``, ``5_5_vt``) then works on the
   extracted layout. Cells on the paths under the setup margin take the SLVT
   flavour of their own cell, and cells on failing hold paths a slower one
   where setup keeps 20 ps. The margin is 10 ps in the slice and 5 ps at the
   top, since flat timing read the slice's boundary paths 6.1 ps worse than
-  either level alone. An SLVT cell has the same outline and pins, so no cell
-  moves and no wire changes. SLVT is held under the 28% limit by the project's
+  either level alone. The drivers of nets still over the slew limit take
+  SLVT too (27 drivers at the top), and so do the buffers of an SRAM's own
+  clock branch where its data inputs miss hold. An SLVT cell has the same
+  outline and pins, so no cell moves and no wire changes. SLVT is held under the 28% limit by the project's
   share check. Clock buffers whose sinks see more than 60 ps at the slow
   corner take SLVT as well.
 - Fill, GDS and the final extraction (``flow/finish.tcl``). At the top, the

@@ -504,3 +504,67 @@ routed-layout repair as before. The slew misses stay open at the top. The
 legalizer stood new buffers beside flops whose scan pins then had no access
 point, and each such stop costs a routing pass of 15 minutes; the repair needs
 its new cells kept off the flops' pin columns, which has not been tried.
+
+PTP ECO, run slice-ptp-eco-3
+----------------------------
+
+``make ptp-views-slice`` on ``slice-final-6``, 4 threads: the ECO stage
+(``flow/eco_ptp.tcl``) with spares taken within 10 um, the new cells legalized
+before the repair and the repair working to 220 ps with 40 ps of setup
+margin, then the slice's fix stage and threshold swap on the ECO's extraction
+(``VT_MARGIN_PS = 0``, since every swapped cell counts against the 1%).
+
+.. code-block:: text
+
+   eco: 57 cells added, 1 spares used, 27 frozen cells removed
+   eco: repaired on placement estimates: worst setup slack 6.5 ps, hold 0.2 ps
+   eco: cells added 114, removed 27, resized 8, moved 0; spares used 1; nets routed again 229; 150 of 46444 instances changed (0.323%)
+   5_3_eco: slow setup -333.7 tns -2560.1 hold 17.2; fast hold 0.5; 3007 s
+   fix: 53 pins over 290 ps at the slow corner on 14 data nets
+   5_4_fix: 39 pins over 320 ps at the slow corner after extraction
+   5_4_fix: slow setup -333.8 tns -2563.3; fast hold 1.1; 3282 s
+   vt: 8 drivers of 8 nets over the slew limit to SLVT; setup -333.3 ps, hold 1.1 ps at FF
+   vt: round 3, 4 failing paths, 9 cells to SLVT; setup -69.5 ps, hold 1.1 ps at FF, 17.2 ps at SS
+   6_final: slow setup -69.5 tns -264.4 hold 17.2 hold_tns 0.0; fast setup 139.5 tns 0.0 hold 1.1 hold_tns 0.0
+
+Setup improved from -401.7 ps (slice-ptp-eco-2) to -333.7 ps after routing
+and to -69.5 ps after the swap, which is left with the patch's own cone: the
+worst path runs from ``hi_port[10]_reg`` through a frozen INVx2 that now drives
+35 fF at 153 ps of slew, then through the patch's OR4x1 and two OR5x1 gates,
+each 107 to 159 ps on wires of 15 to 23 fF, into ``frame_control[0]``. The
+placement estimates again read these nets short: the fix stage found 14 nets
+over 290 ps on the extraction but repaired only one of them on the estimates,
+and 22 pins stay over 320 ps. The remedy is to size the patch's gates on the
+extraction itself (a stronger OR4 and OR5, or the compares split into
+two-input trees), which this stage does not yet do.
+
+ECO sign-off, run slice-eco-signoff-2
+-------------------------------------
+
+``signoff run signoff/flow_slice_eco.toml -j 6 --record`` on the ECO'd slice
+of slice-ptp-eco-3 and slice-fix-eco-1:
+
+.. code-block:: text
+
+   SIGNOFF OPEN flow_slice_eco (not signed off): 26 passed; open: rtl, slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - frozen, goals
+     - pass: pins, pin order and outline unchanged; 132 cells added, 27
+       removed, 129 resized, 2 moved (at most 490 each), 376 nets routed
+       again
+   * - design, bench
+     - pass: 12 runs, the two PTP runs among them
+   * - slack
+     - setup -69.5 ps at SS on 4 endpoints (``frame_control``), -264.4 ps
+       in all; hold passes
+   * - electrical
+     - 22 pins over 320 ps at SS, worst 388.8 ps
+   * - clocks, ir, drc, lvs, routing, equiv, gatesim, power
+     - pass: clock slew 48.6 ps at TT, IR 0.44% and 0.39%, 45.64 mW
+   * - rtl
+     - open, as for the frozen slice (``flow_slice:rtl``)

@@ -1230,3 +1230,25 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 1 rule marker, DRC 1 marker
      - 120,904 (die)
      - condor_ftu_signoff.rst
+   * - slice-fix-eco-1
+     - slice (PTP ECO)
+     - 76f25e6 with eco/ptp.patch, 193d8b8
+     - fix stage and threshold swap on slice-ptp-eco-3 (134 cells and 8 slew drivers to SLVT), finish and views; 22 slew pins left
+     - -69.5
+     - -264.4
+     - +1.1 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - condor_ftu_route.rst
+   * - slice-eco-signoff-2
+     - slice (PTP ECO)
+     - 76f25e6 with eco/ptp.patch, 193d8b8
+     - whole sign-off of the ECO'd slice with signoff/flow_slice_eco.toml, recorded: SIGNOFF OPEN, 26 pass (frozen, goals, 12-run bench, clocks, IR, DRC, LVS); open: slack, electrical 22 pins, rtl
+     - -69.5 (SS)
+     - -264.4
+     - pass (FF)
+     - -
+     - 0 rule markers
+     - 23,812 (die)
+     - condor_ftu_route.rst

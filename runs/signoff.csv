@@ -7,43 +7,43 @@ condor_ftu,core_area_um2,117905
 condor_ftu,die_area_um2,120904
 condor_ftu,excepted_endpoints,364
 condor_ftu,exceptions,8
-condor_ftu,hold_slack_ns,0.00546
+condor_ftu,hold_slack_ns,0.005473
 condor_ftu,max_delays_ns,1
 condor_ftu,period_ns,1
-condor_ftu,power_mw,304.671
-condor_ftu,setup_slack_ns,0.003558
+condor_ftu,power_mw,304.795
+condor_ftu,setup_slack_ns,0.005138
 condor_ftu,synth_cells,23840
 condor_ftu,timed_endpoints,24570
 condor_ftu,wire_length_um,321694
 flow_slice,bench_cycles,8738
 flow_slice,bench_lookup_mpps,333.3
 flow_slice,bench_verdict_latency_cycles,8
-flow_slice,cell_area_um2,6230
+flow_slice,cell_area_um2,6233.96
 flow_slice,core_area_um2,22106.5
 flow_slice,die_area_um2,23812.3
 flow_slice,excepted_endpoints,4
 flow_slice,exceptions,4
-flow_slice,hold_slack_ns,0.000604
+flow_slice,hold_slack_ns,0.000508
 flow_slice,max_delays_ns,0.5
 flow_slice,period_ns,1
-flow_slice,power_mw,45.5064
-flow_slice,setup_slack_ns,6.5e-05
+flow_slice,power_mw,45.5373
+flow_slice,setup_slack_ns,0.010478
 flow_slice,synth_cells,37225
 flow_slice,timed_endpoints,28506
-flow_slice,wire_length_um,513413
+flow_slice,wire_length_um,513850
 flow_slice_eco,bench_cycles,8738
 flow_slice_eco,bench_lookup_mpps,333.3
 flow_slice_eco,bench_verdict_latency_cycles,8
-flow_slice_eco,cell_area_um2,6233.4
+flow_slice_eco,cell_area_um2,6245.49
 flow_slice_eco,core_area_um2,22106.5
 flow_slice_eco,die_area_um2,23812.3
 flow_slice_eco,excepted_endpoints,4
 flow_slice_eco,exceptions,4
-flow_slice_eco,hold_slack_ns,0.000605
+flow_slice_eco,hold_slack_ns,0.001097
 flow_slice_eco,max_delays_ns,0.5
 flow_slice_eco,period_ns,1
-flow_slice_eco,power_mw,45.5778
-flow_slice_eco,setup_slack_ns,-0.401708
+flow_slice_eco,power_mw,45.6441
+flow_slice_eco,setup_slack_ns,-0.069508
 flow_slice_eco,synth_cells,37214
 flow_slice_eco,timed_endpoints,28506
-flow_slice_eco,wire_length_um,519914
+flow_slice_eco,wire_length_um,519507
