@@ -1210,7 +1210,7 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - condor_ftu_route.rst
    * - slice-ptp-eco-3
      - slice (PTP ECO)
-     - 76f25e6 with eco/ptp.patch, 193d8b8
+     - 76f25e6 with eco/ptp.patch, 3e917ca
      - PTP ECO on slice-final-6: spares within 10 um (1 used), 114 cells added with the repair, legalized before a repair to 220 ps with 40 ps margin; 150 of 46,444 instances changed (0.323%), 229 nets routed again
      - -333.7
      - -2,560
@@ -1232,7 +1232,7 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - condor_ftu_signoff.rst
    * - slice-fix-eco-1
      - slice (PTP ECO)
-     - 76f25e6 with eco/ptp.patch, 193d8b8
+     - 76f25e6 with eco/ptp.patch, 64ae37d
      - fix stage and threshold swap on slice-ptp-eco-3 (134 cells and 8 slew drivers to SLVT), finish and views; 22 slew pins left
      - -69.5
      - -264.4
@@ -1243,7 +1243,7 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - condor_ftu_route.rst
    * - slice-eco-signoff-2
      - slice (PTP ECO)
-     - 76f25e6 with eco/ptp.patch, 193d8b8
+     - 76f25e6 with eco/ptp.patch, 64ae37d
      - whole sign-off of the ECO'd slice with signoff/flow_slice_eco.toml, recorded: SIGNOFF OPEN, 26 pass (frozen, goals, 12-run bench, clocks, IR, DRC, LVS); open: slack, electrical 22 pins, rtl
      - -69.5 (SS)
      - -264.4
