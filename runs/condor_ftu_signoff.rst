@@ -364,3 +364,34 @@ abstract in the database the final slice LEF's SLVT implant obstructions.
      - the slice's run slice-signoff-8 says OPEN
    * - lvs, equiv, rtl, gatesim, crossings, power (304.8 mW), goals
      - pass
+
+Run top-eco-signoff-1
+---------------------
+
+``signoff run signoff/condor_ftu_eco.toml -j 6 --record`` on the top with the
+ECO'd slice (``make ptp-final-top``: the top's repair ``top-eco-2``, its
+threshold swap on the ECO'd slice's views, which also gave 27 drivers of nets
+over the slew limit SLVT, and its finish with the ECO'd slice's GDS). The run
+was started while the ECO'd slice's own sign-off was still writing its report,
+so its IR check stopped on the missing report; ``--only ir`` afterwards read
+2.36% on VDD and 2.47% on VSS, as for the frozen top. The session ended before
+the drc, mutants and power checks finished, so the run has no verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - frozen (pins, pin order, outline, logic against top-final-6)
+     - pass
+   * - slack, clocks
+     - pass: setup +5.0 ps at SS in the flow, hold +5.5 ps at FF
+   * - electrical
+     - 7 pins over 320 ps at SS, the loads of the slices' ``cfg_rdata``
+       outputs (65 in top-signoff-8 before the slew drivers took SLVT)
+   * - routing
+     - the frozen top's M1 minimum-area marker
+   * - bench (12 runs), equiv, rtl, gatesim, crossings, lvs, macros, grid
+     - pass
+   * - drc, mutants, power
+     - not finished

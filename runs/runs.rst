@@ -1252,3 +1252,25 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 0 rule markers
      - 23,812 (die)
      - condor_ftu_route.rst
+   * - top-eco-final-1
+     - top (PTP ECO)
+     - 160d911, 64ae37d
+     - the top with the ECO'd slice's views and GDS in all four instances (make ptp-final-top): threshold swap from top-eco-2 (27 slew drivers and 91 cells to SLVT), finish
+     - +5.0
+     - 0.0
+     - +5.5 (FF)
+     - -
+     - 0
+     - 120,904 (die)
+     - condor_ftu_signoff.rst
+   * - top-eco-signoff-1
+     - top (PTP ECO)
+     - 160d911, 64ae37d
+     - sign-off of top-eco-final-1 with signoff/condor_ftu_eco.toml, stopped before drc, mutants and power finished (no verdict); setup, hold, clocks, frozen, 12-run bench, equiv, rtl, gatesim, LVS pass; 7 slew pins, 1 M1 marker; IR 2.36%/2.47% in a separate --only ir run
+     - pass (SS)
+     - -
+     - pass (FF)
+     - -
+     - 1 rule marker
+     - 120,904 (die)
+     - condor_ftu_signoff.rst
