@@ -375,7 +375,7 @@ over the slew limit SLVT, and its finish with the ECO'd slice's GDS). The run
 was started while the ECO'd slice's own sign-off was still writing its report,
 so its IR check stopped on the missing report; ``--only ir`` afterwards read
 2.36% on VDD and 2.47% on VSS, as for the frozen top. The session ended before
-the drc, mutants and power checks finished, so the run has no verdict.
+the drc and power checks finished, so the run has no verdict.
 
 .. list-table::
    :header-rows: 1
@@ -393,5 +393,7 @@ the drc, mutants and power checks finished, so the run has no verdict.
      - the frozen top's M1 minimum-area marker
    * - bench (12 runs), equiv, rtl, gatesim, crossings, lvs, macros, grid
      - pass
-   * - drc, mutants, power
+   * - mutants
+     - pass
+   * - drc, power
      - not finished

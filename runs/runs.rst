@@ -1266,7 +1266,7 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
    * - top-eco-signoff-1
      - top (PTP ECO)
      - 160d911, 64ae37d
-     - sign-off of top-eco-final-1 with signoff/condor_ftu_eco.toml, stopped before drc, mutants and power finished (no verdict); setup, hold, clocks, frozen, 12-run bench, equiv, rtl, gatesim, LVS pass; 7 slew pins, 1 M1 marker; IR 2.36%/2.47% in a separate --only ir run
+     - sign-off of top-eco-final-1 with signoff/condor_ftu_eco.toml, stopped before drc and power finished (no verdict); setup, hold, clocks, frozen, 12-run bench, equiv, rtl, gatesim, mutants, LVS pass; 7 slew pins, 1 M1 marker; IR 2.36%/2.47% in a separate --only ir run
      - pass (SS)
      - -
      - pass (FF)

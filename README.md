@@ -145,9 +145,9 @@ Open:
   the 12-run bench with the PTP runs, equiv, rtl, gatesim, LVS and crossings pass. Its threshold swap
   gave 27 slew drivers SLVT, which leaves 7 slew pins (the `cfg_rdata` loads; 65 in the frozen top),
   and it keeps the frozen top's M1 marker and IR drop (2.36% and 2.47%, measured in a separate `--only
-  ir` run, since the whole run's IR check started before the ECO'd slice's report existed). Its DRC,
-  mutant and power checks had not finished when this state was written, so the run is incomplete and
-  has no verdict.
+  ir` run, since the whole run's IR check started before the ECO'd slice's report existed). Mutants pass;
+  its DRC and power checks had not finished when this state was written, so the run is incomplete
+  and has no verdict.
 - Release 1.0 (`make signoff` from a clean checkout and `signoff run --release` on each level) has not
   been run.
 - Placement regions for each port's egress logic (R30), and the slice's size (37,230 cells against
