@@ -52,6 +52,59 @@ define_pdn_grid -name stores_turned -macro -cells fakeregfile_128x64 -orient {R9
 add_pdn_connect -grid stores_turned -layers {M4 M6}
 
 pdngen
+
+# Clear the port buffer rows' VDD straps of M5 off each slice's north pins. Those straps reach down
+# to the rows' first VDD rail, 0.156 um above the slice's edge, and with their via stacks they took
+# the M5 tracks into the pins below them and the M3 and M4 room beside them: all 69 router markers
+# of top-eco-3 lay at their ends. Over the pins, the rows' VDD rails join the grid through the
+# straps on either side of the pin span (at most 32.4 um apart) and the M6 strap along the rows.
+# The VSS straps start at the second rail, 0.53 um above the edge, and stay.
+set block [ord::get_db_block]
+set clearance [ord::microns_to_dbu 0.5]
+set core_top [[$block getCoreArea] yMax]
+set removed 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne "flow_slice"} continue
+    if {[$inst getOrient] ne "R0"} {
+        error "flow: [$inst getName] is not upright; the port rows' strap clearing expects R0"
+    }
+    set height [$master getHeight]
+    set pin_x0 {}
+    set pin_x1 {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box yMax] < $height} continue
+                lappend pin_x0 [$box xMin]
+                lappend pin_x1 [$box xMax]
+            }
+        }
+    }
+    if {![llength $pin_x0]} {
+        error "flow: [$inst getName] has no pin on its north edge"
+    }
+    set inst_box [$inst getBBox]
+    set x0 [expr {[$inst_box xMin] + [tcl::mathfunc::min {*}$pin_x0] - $clearance}]
+    set x1 [expr {[$inst_box xMin] + [tcl::mathfunc::max {*}$pin_x1] + $clearance}]
+    set y0 [$inst_box yMax]
+    foreach swire [[$block findNet VDD] getSWires] {
+        foreach box [$swire getWires] {
+            # Only shapes that lie wholly over the pin span: the M6 strap and the rails run on
+            if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMin] > $core_top} continue
+            if {![$box isVia] && [[$box getTechLayer] getName] in {M1 M2 M6}} continue
+            odb::dbSBox_destroy $box
+            incr removed
+        }
+    }
+    puts [format "flow: port buffer rows over %s: VDD straps cleared from x = %.3f to %.3f um" [$inst getName] \
+              [expr {$x0 / 1000.0}] [expr {$x1 / 1000.0}]]
+}
+if {!$removed} {
+    error "flow: no VDD strap shape lay over the slices' north pins"
+}
+puts "flow: port buffer rows: $removed VDD shapes over the slices' north pins removed"
 check_supplies
 
 # Stop unless both nets have an M6 strap along the port buffer rows, joined to the M7 straps above it
