@@ -1,6 +1,10 @@
 # Slice abstract for the top
 source flow/common.tcl
 load_checkpoint 3_4_place.odb
+
+# Clip the pins to the outline before the views are written (flow/clip_pins.tcl)
+source flow/clip_pins.tcl
+clip_pins_to_die
 set sdc_mode view
 read_constraints
 estimate_parasitics -placement

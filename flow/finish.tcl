@@ -15,6 +15,12 @@ if {$level eq "condor_ftu"} {
     sync_slice_abstract $slice_views/flow_slice.lef
 }
 
+# Clip the slice's pins to its outline before its layout is written (flow/clip_pins.tcl)
+if {$level eq "flow_slice"} {
+    source flow/clip_pins.tcl
+    clip_pins_to_die
+}
+
 # Tidy the netlist before it is written
 # Both steps find nothing in a layout stitched by the current flow/scan_stitch.tcl.
 remove_dangling_drivers

@@ -17,6 +17,8 @@ file mkdir $views
 # Open the layout in this session's corner alone
 # With several corners loaded, every view would get the slow corner's clock-to-output and hide hold at the top.
 load_checkpoint $checkpoint.odb
+source flow/clip_pins.tcl
+clip_pins_to_die
 set_clock_wires
 set ::clock_tree_built 1
 

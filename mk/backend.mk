@@ -72,13 +72,13 @@ $(SLICE_BUILD)/5_4_fix.odb: $(SLICE_BUILD)/5_3_eco.odb flow/fix_stage.tcl flow/m
 $(SLICE_BUILD)/5_5_vt.odb: $(SLICE_BUILD)/5_4_fix.odb flow/vt_stage.tcl flow/vt_swap.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/vt_stage.tcl,,$(SLICE_VT))
 
-$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/$(SLICE_ROUTED_STAGE).odb flow/finish.tcl flow/tidy.tcl $(BACKEND_COMMON)
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/$(SLICE_ROUTED_STAGE).odb flow/finish.tcl flow/tidy.tcl flow/clip_pins.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/finish.tcl,,$(SLICE_VT))
 
 $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.spef $(SLICE_BUILD)/6_final.v: $(SLICE_BUILD)/6_final.gds ;
 
 # Hand-off views of the routed slice, one corner a session
-$(SLICE_BUILD)/views/flow_slice_%.lib: $(SLICE_BUILD)/6_final.gds flow/views.tcl $(BACKEND_COMMON)
+$(SLICE_BUILD)/views/flow_slice_%.lib: $(SLICE_BUILD)/6_final.gds flow/views.tcl flow/clip_pins.tcl $(BACKEND_COMMON)
 	@mkdir -p $(SLICE_BUILD)/views
 	@echo "flow: flow_slice views, $* corner"
 	set -o pipefail; LEVEL=flow_slice THREADS=$(BACKEND_THREADS) CORNERS=$* VT_LIST="$(SLICE_VT)" \
@@ -86,7 +86,7 @@ $(SLICE_BUILD)/views/flow_slice_%.lib: $(SLICE_BUILD)/6_final.gds flow/views.tcl
 	    | tee $(SLICE_BUILD)/logs/views_$*.log | { grep -E '^(views|Error|\[ERROR)' || true; }
 
 # Views of the routed slice before its timing repair, on which the top builds its tree and routes
-$(SLICE_EARLY_DIR)/flow_slice_%.lib: $(SLICE_BUILD)/5_2_route.odb flow/views.tcl $(BACKEND_COMMON)
+$(SLICE_EARLY_DIR)/flow_slice_%.lib: $(SLICE_BUILD)/5_2_route.odb flow/views.tcl flow/clip_pins.tcl $(BACKEND_COMMON)
 	@mkdir -p $(SLICE_EARLY_DIR)
 	@echo "flow: flow_slice routed views, $* corner"
 	set -o pipefail; LEVEL=flow_slice THREADS=$(BACKEND_THREADS) CORNERS=$* VIEW_STAGE=route \
@@ -94,7 +94,7 @@ $(SLICE_EARLY_DIR)/flow_slice_%.lib: $(SLICE_BUILD)/5_2_route.odb flow/views.tcl
 	    | tee $(SLICE_BUILD)/logs/views_route_$*.log | { grep -E '^(views|Error|\[ERROR)' || true; }
 
 # Views of the slice's global route, on which the top builds its tree and routes beside the slice's detailed routing
-$(SLICE_GRT_DIR)/flow_slice_%.lib: $(SLICE_BUILD)/5_1_grt.odb flow/views.tcl $(BACKEND_COMMON)
+$(SLICE_GRT_DIR)/flow_slice_%.lib: $(SLICE_BUILD)/5_1_grt.odb flow/views.tcl flow/clip_pins.tcl $(BACKEND_COMMON)
 	@mkdir -p $(SLICE_GRT_DIR)
 	@echo "flow: flow_slice global-route views, $* corner"
 	set -o pipefail; LEVEL=flow_slice THREADS=$(BACKEND_THREADS) CORNERS=$* VIEW_STAGE=grt \

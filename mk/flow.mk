@@ -104,7 +104,7 @@ $(FLOW_BUILD)/%/3_4_place.odb: $(FLOW_BUILD)/%/3_3_resize.odb flow/detail_place.
 	$(call run_stage,$*,flow/detail_place.tcl,-gui)
 
 # Placed abstract of the slice for the top: LEF, and one timing view per corner, each in a session of its own
-$(SLICE_BUILD)/flow_slice_%.lib: $(SLICE_BUILD)/3_4_place.odb flow/abstract.tcl constraints/flow_slice.sdc $(FLOW_COMMON)
+$(SLICE_BUILD)/flow_slice_%.lib: $(SLICE_BUILD)/3_4_place.odb flow/abstract.tcl flow/clip_pins.tcl constraints/flow_slice.sdc $(FLOW_COMMON)
 	@echo "flow: flow_slice abstract, $* view"
 	set -o pipefail; CORNERS=$* LEVEL=flow_slice THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS) flow/abstract.tcl 2>&1 \
 	    | tee $(SLICE_BUILD)/logs/abstract_$*.log | { grep -E '^(abstract|Error|\[ERROR)' || true; }
