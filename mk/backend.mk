@@ -27,7 +27,8 @@ define backend_stage
 	QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -gui -threads $(BACKEND_THREADS) $(2) 2>&1 \
 	    | tee $(FLOW_BUILD)/$(1)/logs/$(notdir $(basename $(2))).log \
-	    | { grep -E '^(flow|macros|supplies|constraints|stream|Error|\[ERROR)|^[0-9]_[0-9a-z_]+:' || true; }; \
+	    | { grep -E '^(flow|macros|supplies|constraints|stream|Error|\[ERROR)|^[0-9]_[0-9a-z_]+:' || true; } \
+	    || { echo "flow: $(1) $(notdir $(basename $(2))) failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
 	echo "flow: $(1) $(notdir $(basename $(2))) took $$(( $$(date +%s) - start )) s"
 endef
 
