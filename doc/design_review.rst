@@ -7,7 +7,7 @@ failure, which the Condor-FTU Specification now fixes, and two (R10 and R19)
 were answered without a change. The last column names the testbench run or the
 layout run that shows the outcome. Rows R28 to R35 come from a review of the
 rebuilt floorplan (taller and narrower slices, the egress SRAMs along the
-strip's south edge under a continuous routing band). Rows R36 to R43 come
+strip's south edge under a continuous routing band). Rows R36 to R45 come
 from reading sign-off's reports and the layouts of the rebuilt levels.
 Testbench runs are named as they are started, and layout runs by their record
 in ``runs/``.
@@ -445,3 +445,34 @@ in ``runs/``.
        comparison on all 6,651 registers for 69 more cells, and the slice was
        built again from synthesis.
      - the rtl check of the slice's sign-off run (slice-signoff-10)
+   * - R44
+     - The top's routing left 67 markers after its detailed route and 69
+       after its repair (top-route-7, top-eco-3), all at y = 379.6 um in the
+       port buffer rows, between the MAC input buffers' nets and the VDD
+       straps of M5 above the slices' north pins. Those straps, every 5.4 um,
+       ran down to the rows' first VDD rail, 0.156 um above the slice's edge,
+       so the M5 pins under them had no straight access and the via stacks at
+       that rail crowded M3 and M4 beside the pins. A route of only the
+       marker nets stalled at about 200 (top-mark-1).
+     - serious
+     - The power grid stage removes the band's VDD strap shapes of M5 that lie
+       over a slice's north pin span with 0.5 um of clearance (20 straps, 270
+       shapes); the band's VDD rails there join the grid through the straps
+       beside the span and the M6 strap along the band.
+     - routing, DRC and IR drop of the top's sign-off run on the rebuilt top
+   * - R45
+     - The slice built on the frozen pins (``constraints/flow_slice_pins.tcl``)
+       had 159 north pins 1 nm over its outline: ``place_pin`` rounds half
+       of the pins' 37 nm length up, so they came out 38 nm long with their
+       centres kept. The abstract then blocked the outline plus that
+       nanometre on M1 to M6, which covered the pins from above, and the
+       top's global route stopped on ``DRT-0073`` (no access point for
+       ``u_slice0/mac_tdata[10]``).
+     - serious
+     - The stages that write the slice's layout or its abstract out (the
+       abstract, the views and the finish) clip every pin shape to the
+       outline first (``flow/clip_pins.tcl``): 159 shapes, the obstruction
+       back to 326.16 um. The slice's own stages before its finish carry the
+       nanometre; its routing connects inside the clipped shapes.
+     - the top's global route on the rebuilt slice's abstract, LVS and the
+       macro views in the top's sign-off run

@@ -1260,6 +1260,16 @@ band's VDD rails reached the grid only through the channels' M5 straps, 326 um
 long, and read 9.13% in ``top-signoff-5``. The power grid stage stops unless
 both nets have an M6 strap in the band joined to M7.
 
+Over each slice's north pin span (about 25 um of pins on M3 and M5 at the
+slice's edge, with 0.5 um of clearance each side), the band has no VDD strap
+of M5: those straps came down to the band's first VDD rail, 0.156 um above
+the slice's edge, and with their via stacks they held the M5 tracks into the
+pins beneath and the M3 and M4 room beside them, where all 69 router markers
+of ``top-eco-3`` lay (review finding R44). There the band's VDD rails join the
+grid through the straps on either side of the span, 32.4 um apart, and the
+M6 strap along the band joins M7 over its whole length. The VSS straps begin
+at the second rail, 0.53 um above the edge, and stay.
+
 Both grids keep their M5 straps 2 um clear of an SRAM, and the SRAMs' own
 straps end inside their outline, so the rows in that margin reach the grid
 only along their rails (review finding R36). The routed-layout repair

@@ -704,3 +704,76 @@ placed and routed on the LEF of slice-final-6. The slice's floorplan now reads
 the frozen places from ``constraints/flow_slice_pins.tcl``, written by
 ``flow/freeze_pins.tcl`` from slice-final-6; the slice has not been built with
 it yet.
+
+Top on the rebuilt slice with the port rows cleared, runs strip-14 to top-final-10
+---------------------------------------------------------------------------------
+
+The slice was built once more from its synthesis (slice-final-8), now with the
+frozen pins, and the top from its floorplan on that slice's placed abstract,
+with the port buffer rows' VDD straps of M5 cleared off each slice's north pin
+span (``flow/pdn_top.tcl``, review finding R44). Both chains ran side by side
+at 8 threads each. The grid stage read:
+
+.. code-block:: text
+
+   flow: port buffer rows over u_slice0: VDD straps cleared from x = 5.836 to 31.262 um
+   flow: port buffer rows over u_slice1: VDD straps cleared from x = 85.324 to 110.750 um
+   flow: port buffer rows over u_slice2: VDD straps cleared from x = 164.812 to 190.238 um
+   flow: port buffer rows over u_slice3: VDD straps cleared from x = 244.300 to 269.726 um
+   flow: port buffer rows: 270 VDD shapes over the slices' north pins removed
+   flow: port buffer rows: 1 M6 straps of VDD, 39 vias up to M7
+   flow: port buffer rows: 1 M6 straps of VSS, 58 vias up to M7
+
+The strip check on the new grid (strip-14, ``make strip-top``) ended without
+overflow. ``make check-floorplan-top`` on the placed top fails two items, as it
+would have on top-place-9, since the floorplan is the same: port 3's west pair
+of stores stands under slice 2, west of the PLL keep-out, as review finding R30
+decided, and the check wants every store within 6 um of its own slice's span.
+
+.. code-block:: text
+
+   floorplan: FAIL u_egress3.g_lane\[0\].u_store.u_macro is not under slice 3
+   floorplan: FAIL u_egress3.g_lane\[1\].u_store.u_macro is not under slice 3
+   floorplan: 2 checks failed
+
+The first global route of this top (top-grt-13) stopped on pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_slice0/mac_tdata[10] (flow_slice).
+
+The slice's floorplan places the frozen pins with ``place_pin``, which rounds
+half of their 37 nm length up: 159 north pins came out 1 nm over the slice's
+outline, and the abstract's obstruction, drawn over the layout's bounding box,
+covered them from above (review finding R45). The abstract, the views and the
+slice's finish now clip every pin shape to the outline (``flow/clip_pins.tcl``):
+159 shapes, the obstruction back to 326.16 um, and the pins' places and the
+south pins' length (38 nm) otherwise as the slice's floorplan placed them. The
+top was then placed again on the new abstract (top-place-10: the same -0.5 ps)
+and routed.
+
+That failed global route also showed a fault of the back-end recipes: each
+ended on its timing line, so make took a failed stage as made. The first chain
+thus went on and, once the slice had routed, ran the top's global and detailed
+route a second time beside the second chain's (stopped after 36 minutes, with
+both writing the detailed route's log). The recipes now fail with OpenROAD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (stage)
+     - Result
+     - Time
+   * - top-place-10 (``3_4_place``)
+     - setup -0.5 ps on estimates, hold +21.3 ps
+     -
+   * - top-cts-12 (``4_1_cts``)
+     - insertion 667 to 790 ps at SS, skew 123 ps; setup +4.5 ps, hold -44.3 ps
+     - 724 s
+   * - top-grt-14 (``5_1_grt``)
+     - setup +2.3 ps, hold +20.8 ps, 0 overflow
+     - 1,118 s
+   * - top-route-8 (``5_2_route``)
+     - setup -1.7 ps, hold -1.5 ps; 10 markers, none in the port buffer rows
+       (67 in top-route-7)
+     - 4,107 s

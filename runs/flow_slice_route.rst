@@ -416,3 +416,33 @@ A second variant of the fix stage (slice-fix-5) also broke up every net over 60 
 paths within 10 ps of failing (53 nets). It was stopped during its route to
 free the machine for the sign-off runs, so it has no result, and the flow does
 not carry it.
+
+The slice on the frozen pins, run slice-route-3
+-----------------------------------------------
+
+The slice was built again from the synthesis of slice-final-7 (synth-10), with
+its floorplan placing the pins from ``constraints/flow_slice_pins.tcl``
+(commit 4987a12), at 8 threads beside the top's chain. Its pins then had
+slice-final-6's places: against slice-final-6's LEF, 448 of the 687 pin
+shapes are 38 nm long instead of 37 nm, since ``place_pin`` rounds half of an
+odd length up, and none moved. The 159 of them on the north edge stood 1 nm
+over the outline until the stages that write the slice out clipped them
+(review finding R45, ``flow/clip_pins.tcl``).
+
+.. code-block:: text
+
+   3_4_place: worst setup slack -8.5 ps, hold 14.1 ps, tns -24.5 ps
+   4_1_cts: clock slow insertion 389-509 mean 412 skew 120 slew 51 ps; fast insertion 238-307 mean 251 skew 68 slew 39 ps
+   4_1_cts: slow setup -5.7 tns -5.7 hold 22.0 hold_tns 0.0; fast setup 228.3 tns 0.0 hold 7.0 hold_tns 0.0; cells 48655, ...
+   5_1_grt: slow setup -101.9 tns -1164.7 hold 24.3 hold_tns 0.0; fast setup 134.3 tns 0.0 hold 9.0 hold_tns 0.0; cells 49357, ...; 3392 s
+   5_2_route: 0 routing markers left
+   5_2_route: slow setup -125.0 tns -9060.1 hold 24.9 hold_tns 0.0; fast setup 148.9 tns 0.0 hold -1.6 hold_tns -1.6; cells 49357, ...; 4796 s
+
+The global route ended with 55 overflow on M3 and M5 (28 and 25) in 52
+places, all between x = 0 and 20 um and y = 300 and 340 um, under the MAC
+pins at the north-west corner: the frozen pins were placed for slice-final-6's
+netlist, and the rebuilt one puts a little more logic under them. The detailed
+route cleared them (0 markers). Setup after routing (-125.0 ps) is as on
+slice-final-7 (-128.4 ps). Each stage ran about twice as long as on
+slice-final-7, since the top's chain shared the machine. The repair, fix
+stage, threshold swap, finish and views were still running at commit 9520af3.

@@ -1384,3 +1384,47 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 69 router, 32 rule markers
      - 120,989 (die)
      - condor_ftu_route.rst
+   * - strip-14
+     - top
+     - 160d911, 4ff1643
+     - strip check of the top's floorplan with the port rows' VDD straps of M5 cleared off the slices' north pins
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - condor_ftu_route.rst
+   * - slice-route-3
+     - slice
+     - 76f25e6, 4987a12
+     - slice built again from its synthesis on the frozen pins (constraints/flow_slice_pins.tcl), to its detailed route at 8 threads; the repair and the stages after it were still running at 9520af3
+     - -125.0
+     - -9,060.1
+     - +24.9 (SS), -1.6 (FF)
+     - 55 at global route
+     - 0
+     - 13,507
+     - flow_slice_route.rst
+   * - top-grt-13
+     - top
+     - 160d911, 4ff1643
+     - global route of the top placed on the abstract of slice-route-3's placement: stopped on DRT-0073 (no access point for u_slice0/mac_tdata[10]), since 159 north pins stood 1 nm over the slice outline (review finding R45)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - condor_ftu_route.rst
+   * - top-route-8
+     - top
+     - 160d911, 9520af3
+     - top placed (top-place-10, -0.5 ps), clocked, routed globally (top-grt-14, +2.3 ps) and in detail on the clipped abstract and the grid of 4ff1643; 10 markers, none in the port buffer rows
+     - -1.7
+     - -1.7
+     - -1.5 (SS)
+     - 0
+     - 10 router markers
+     - 103,871
+     - condor_ftu_route.rst

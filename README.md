@@ -17,11 +17,13 @@ the slice are drawn larger in [runs/condor_ftu_route.rst](runs/condor_ftu_route.
 `runs/pictures/flow_slice_final_7.png`.
 
 The design is not signed off. The slice passes its own whole sign-off run (slice-signoff-10,
-SIGNOFF PASS with 28 checks), but the rebuild from synthesis moved its pins, so it does not fit the
-top yet. The rebuilt top's run top-signoff-9 is SIGNOFF FAIL: it passes setup, hold, slew, clocks,
-IR drop, equiv, rtl and gatesim, but it was routed on the frozen slice's pins, so its LVS and macro
-checks fail with the rebuilt slice's views, and 69 router markers remain in its port buffer rows.
-What still fails stands in `signoff/pending` and under Open below.
+SIGNOFF PASS with 28 checks), but that build had moved its pins, so it does not fit the top. The
+rebuilt top's last sign-off run, top-signoff-9, is SIGNOFF FAIL for the same pins (LVS and macro
+views) and for 69 router markers in its port buffer rows. Both levels are being built once more:
+the slice on the frozen pins (slice-final-8, routed with 0 markers) and the top with its port rows'
+VDD straps cleared off the slices' north pins (top-route-8: 10 markers, none in the port rows);
+neither has reached its finish or a sign-off run yet. What still fails stands in `signoff/pending`
+and under Open below.
 
 ## Targets and measured figures
 
@@ -100,11 +102,11 @@ frozen slice; its RTL and benches pass. Its layout stages ran on slice-final-6 a
 Closed:
 
 - RTL of both levels at full size (four slices, 36 SRAMs), frozen with two changes named above.
-  Specification, interface, review table (R1 to R43) and integration notes in `doc/`.
+  Specification, interface, review table (R1 to R45) and integration notes in `doc/`.
 - Reference model, vectors and both testbenches; every run passes on the RTL. Coverage and mutants
   pass at both levels, also in CI.
 - The floorplan derived from the strip's cut budget (doc/plan.rst, runs/condor_ftu_floorplan.rst),
-  with the strip check ending without overflow on the new grid (strip-13).
+  with the strip check ending without overflow on the new grid (strip-13) and with the port rows cleared (strip-14).
 - The slice on its own: slice-signoff-10 is SIGNOFF PASS (setup +5.9 ps, hold +0.3 ps, no slew pin
   over, clock slew 47.8 ps at TT at the sinks, IR 0.45%, routing, DRC, LVS, equiv, rtl, gatesim,
   coverage, mutants). The rtl check passes because synthesis keeps every flip-flop apart until it is
@@ -118,18 +120,25 @@ Closed:
 
 Open:
 
-- Slice pins: the rebuilt slice's pin placer put 679 of its 687 pins elsewhere (4.0 um at the median,
-  up to 22.0 um), because the slice's floorplan placed them again for each netlist. The top was routed
-  on the frozen slice's pins, so with the rebuilt slice's views its LVS finds 24 shorts and 540 opens
-  at the slice pins and its macros check 679 LEF differences (top-signoff-9). The floorplan now takes
-  the frozen slice's pin places from `constraints/flow_slice_pins.tcl` (generated from slice-final-6
-  by `make freeze-pins`); the slice has to be built once more with them, and the top finished on its
-  views, before the design can be signed off.
+- Slice pins: the slice built in slice-final-7 put 679 of its 687 pins elsewhere (4.0 um at the
+  median, up to 22.0 um), because its floorplan placed them again for the new netlist, so with its
+  views the top's LVS found 24 shorts and 540 opens at the slice pins and its macros check 679 LEF
+  differences (top-signoff-9). The floorplan now takes the frozen pin places from
+  `constraints/flow_slice_pins.tcl` (generated from slice-final-6 by `make freeze-pins`), and the
+  stages that write the slice's layout or abstract clip the pins to the outline (R45: `place_pin`
+  had put 159 north pins 1 nm over it, and the top's global route stopped on pin access). The slice
+  built so (slice-final-8) routed with 0 markers (setup -125.0 ps before its repair); its repair,
+  fix stage, threshold swap, finish and views have not finished, and no sign-off run has read it.
 - top-signoff-9 ran from a second checkout of commit 352055f outside the project folder, so its lock
   check was not applicable there; `signoff lock` in the project reads LOCK PASS.
-- Top routing: 69 router markers in the port buffer rows over the slices' north pins, between the
-  MAC input buffers' nets and the VDD straps on M5 (top-eco-3); a route of those nets alone stalled
-  at about 200 (top-mark-1).
+- Top routing: the 69 router markers of top-eco-3 lay in the port buffer rows, where the band's VDD
+  straps of M5 came down to 0.156 um above the slices' north pins (R44). The grid stage now clears
+  those straps off each slice's pin span; the top built so on the new slice's abstract (top-route-8)
+  left 10 markers, none in the port rows (spacing to VSS and one short in the strip). Its repair was
+  running at this commit, its finish waits for the slice, and no sign-off run has read it.
+- The project's own floorplan check of the top (`make check-floorplan-top`) fails two items: port
+  3's west pair of stores stands under slice 2, west of the PLL keep-out, as R30 decided, and the
+  check wants every store within 6 um of its own slice.
 - The project's own checks (flat timing, clock check, scan flush, reset check, SLVT share,
   utilization) were not run on the rebuilt levels. The clock check will fail at the input of the
   slice's SRAM 0 clock buffer (93.9 ps at TT), where the clock mending put a repeater halfway to the
