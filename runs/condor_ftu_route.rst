@@ -777,3 +777,36 @@ both writing the detailed route's log). The recipes now fail with OpenROAD.
      - setup -1.7 ps, hold -1.5 ps; 10 markers, none in the port buffer rows
        (67 in top-route-7)
      - 4,107 s
+   * - top-eco-4 (``5_3_eco``)
+     - the egress 0 stray leaf's BUFx4 to BUFx8 (55.8 ps at TT before), 404
+       pins over 290 ps on 176 data nets mended on the routing stage's
+       extraction, all 34,144 signal nets routed again; 0 markers; setup
+       -8.6 ps at SS, hold -15.8 ps at SS and -14.5 ps at FF on the routed
+       slice's views
+     - 4,355 s
+
+.. code-block:: text
+
+   5_3_eco: 0 routing markers left
+   5_3_eco: clock slow insertion 671-773 mean 710 skew 102 slew 69 ps; typical insertion 503-577 mean 532 skew 74 slew 49 ps; fast insertion 406-465 mean 429 skew 59 slew 45 ps
+   5_3_eco: slow setup -8.6 tns -8.6 hold -15.8 hold_tns -15.8; typical setup 154.1 tns 0.0 hold -15.3 hold_tns -15.3; fast setup 233.6 tns 0.0 hold -14.5 hold_tns -22.6; cells 35427, ...
+
+With the port rows' VDD straps cleared, neither the routing stage nor the
+repair's route left a marker in the port buffer rows, and the repair's route
+ended with none at all (69 in top-eco-3). The worst setup path runs from the
+clock pin to egress 1's store read enable (-8.6 ps), which the threshold swap
+takes up. The worst hold paths are scan-shift paths out of the egress units'
+gated head registers into ``read_beat`` (``u_egress0.h0_data[188]_reg`` to
+``u_egress0.read_beat[2]_reg/SI``: launch at 384 ps behind the head gate,
+capture at 451 ps behind the group's delay chain), as on the top before; on
+top-final-9 the threshold swap left +0.8 ps at FF. The threshold swap and
+finish wait for the slice's final views, which were not built before the
+session's runs ended.
+
+
+``runs/pictures/condor_ftu_port_rows_eco_4.png`` (written by
+``flow/port_rows_picture.tcl`` from top-eco-4's ``5_3_eco.odb``; M3 to M6
+shown) draws the port buffer rows over slice 0 from x = 6 to 16 um: the
+slice's edge at y = 379.62 um with its pins, the input buffers in the four
+rows above it, the M5 wires dropping straight into the pins, and only the VSS
+straps of M5 left over the pin span.

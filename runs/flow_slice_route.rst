@@ -417,8 +417,8 @@ paths within 10 ps of failing (53 nets). It was stopped during its route to
 free the machine for the sign-off runs, so it has no result, and the flow does
 not carry it.
 
-The slice on the frozen pins, run slice-route-3
------------------------------------------------
+The slice on the frozen pins, runs slice-route-3 and slice-eco-10
+-----------------------------------------------------------------
 
 The slice was built again from the synthesis of slice-final-7 (synth-10), with
 its floorplan placing the pins from ``constraints/flow_slice_pins.tcl``
@@ -444,5 +444,15 @@ pins at the north-west corner: the frozen pins were placed for slice-final-6's
 netlist, and the rebuilt one puts a little more logic under them. The detailed
 route cleared them (0 markers). Setup after routing (-125.0 ps) is as on
 slice-final-7 (-128.4 ps). Each stage ran about twice as long as on
-slice-final-7, since the top's chain shared the machine. The repair, fix
-stage, threshold swap, finish and views were still running at commit 9520af3.
+slice-final-7, since the top's chain shared the machine. The routed-layout
+repair (slice-eco-10) then took 7,636 s:
+
+.. code-block:: text
+
+   5_3_eco: 0 routing markers left
+   5_3_eco: clock slow insertion 424-544 mean 457 skew 120 slew 62 ps; fast insertion 264-330 mean 281 skew 67 slew 54 ps
+   5_3_eco: slow setup -87.1 tns -6263.9 hold 25.7 hold_tns 0.0; fast setup 149.1 tns 0.0 hold -2.8 hold_tns -2.8; cells 49633, ...; 7625 s
+
+Setup after the repair is 13.3 ps better than on slice-final-7 (-100.4 ps).
+The fix stage, threshold swap, finish and views had not finished when the
+session's runs ended; the slice restarts from this checkpoint.

@@ -1406,6 +1406,17 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 0
      - 13,507
      - flow_slice_route.rst
+   * - slice-eco-10
+     - slice
+     - 76f25e6, 4987a12
+     - routed-layout repair of slice-route-3 (5_3_eco), the whole slice routed again; the fix stage after it did not finish
+     - -87.1
+     - -6,263.9
+     - +25.7 (SS), -2.8 (FF)
+     - -
+     - 0
+     - 13,547
+     - flow_slice_route.rst
    * - top-grt-13
      - top
      - 160d911, 4ff1643
@@ -1427,4 +1438,15 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 0
      - 10 router markers
      - 103,871
+     - condor_ftu_route.rst
+   * - top-eco-4
+     - top
+     - 160d911, 9520af3
+     - routed-layout repair of top-route-8 with mending on its extraction, all signal nets routed again: 0 markers (69 in top-eco-3)
+     - -8.6
+     - -8.6
+     - -15.8 (SS), -14.5 (FF)
+     - -
+     - 0
+     - 103,967
      - condor_ftu_route.rst

@@ -20,9 +20,9 @@ The design is not signed off. The slice passes its own whole sign-off run (slice
 SIGNOFF PASS with 28 checks), but that build had moved its pins, so it does not fit the top. The
 rebuilt top's last sign-off run, top-signoff-9, is SIGNOFF FAIL for the same pins (LVS and macro
 views) and for 69 router markers in its port buffer rows. Both levels are being built once more:
-the slice on the frozen pins (slice-final-8, routed with 0 markers) and the top with its port rows'
-VDD straps cleared off the slices' north pins (top-route-8: 10 markers, none in the port rows);
-neither has reached its finish or a sign-off run yet. What still fails stands in `signoff/pending`
+the slice on the frozen pins (slice-eco-10: repaired and routed again with 0 markers) and the top with its port rows'
+VDD straps cleared off the slices' north pins (top-eco-4: repaired and routed again with 0
+markers); neither has reached its finish or a sign-off run yet. What still fails stands in `signoff/pending`
 and under Open below.
 
 ## Targets and measured figures
@@ -127,15 +127,18 @@ Open:
   `constraints/flow_slice_pins.tcl` (generated from slice-final-6 by `make freeze-pins`), and the
   stages that write the slice's layout or abstract clip the pins to the outline (R45: `place_pin`
   had put 159 north pins 1 nm over it, and the top's global route stopped on pin access). The slice
-  built so (slice-final-8) routed with 0 markers (setup -125.0 ps before its repair); its repair,
-  fix stage, threshold swap, finish and views have not finished, and no sign-off run has read it.
+  built so routed with 0 markers (slice-route-3, setup -125.0 ps) and came out of its routed-layout
+  repair with 0 markers and -87.1 ps (slice-eco-10); its fix stage, threshold swap, finish and views
+  have not finished, and no sign-off run has read it.
 - top-signoff-9 ran from a second checkout of commit 352055f outside the project folder, so its lock
   check was not applicable there; `signoff lock` in the project reads LOCK PASS.
 - Top routing: the 69 router markers of top-eco-3 lay in the port buffer rows, where the band's VDD
   straps of M5 came down to 0.156 um above the slices' north pins (R44). The grid stage now clears
-  those straps off each slice's pin span; the top built so on the new slice's abstract (top-route-8)
-  left 10 markers, none in the port rows (spacing to VSS and one short in the strip). Its repair was
-  running at this commit, its finish waits for the slice, and no sign-off run has read it.
+  those straps off each slice's pin span; the top built so on the new slice's abstract left 10
+  markers after its routing stage, none in the port rows (top-route-8), and none at all after its
+  routed-layout repair (top-eco-4: setup -8.6 ps at SS, hold -14.5 ps at FF on scan-shift paths out
+  of the egress head registers, before the threshold swap). Its threshold swap and finish wait for
+  the slice's final views, and no sign-off run has read it.
 - The project's own floorplan check of the top (`make check-floorplan-top`) fails two items: port
   3's west pair of stores stands under slice 2, west of the PLL keep-out, as R30 decided, and the
   check wants every store within 6 um of its own slice.
