@@ -22,7 +22,8 @@ rebuilt top's last sign-off run, top-signoff-9, is SIGNOFF FAIL for the same pin
 views) and for 69 router markers in its port buffer rows. Both levels are being built once more:
 the slice on the frozen pins (slice-eco-10: repaired and routed again with 0 markers) and the top with its port rows'
 VDD straps cleared off the slices' north pins (top-eco-4: repaired and routed again with 0
-markers); neither has reached its finish or a sign-off run yet. What still fails stands in `signoff/pending`
+markers); neither has reached its finish or a sign-off run yet. Those runs (slice-route-3, slice-eco-10, strip-14,
+top-route-8, top-eco-4) come from the flow of commits 4987a12 to 9520af3 on the same RTL. What still fails stands in `signoff/pending`
 and under Open below.
 
 ## Targets and measured figures
