@@ -801,7 +801,7 @@ gated head registers into ``read_beat`` (``u_egress0.h0_data[188]_reg`` to
 capture at 451 ps behind the group's delay chain), as on the top before; on
 top-final-9 the threshold swap left +0.8 ps at FF. The threshold swap and
 finish wait for the slice's final views, which were not built before the
-session's runs ended.
+runs were stopped.
 
 
 ``runs/pictures/condor_ftu_port_rows_eco_4.png`` (written by

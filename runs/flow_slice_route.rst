@@ -455,4 +455,4 @@ repair (slice-eco-10) then took 7,636 s:
 
 Setup after the repair is 13.3 ps better than on slice-final-7 (-100.4 ps).
 The fix stage, threshold swap, finish and views had not finished when the
-session's runs ended; the slice restarts from this checkpoint.
+runs were stopped; the slice restarts from this checkpoint.
