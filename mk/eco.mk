@@ -120,7 +120,8 @@ define eco_stage
 	ECO_FROZEN_NETLIST=$(abspath $(ECO_FROZEN_NETLIST)) ECO_PATCHED_NETLIST=$(abspath $(ECO_PATCHED_NETLIST)) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui -threads $(ECO_THREADS) $(1) 2>&1 \
 	    | tee build/flow/flow_slice/logs/$(notdir $(basename $(1)))$(if $(2),_$(2)).log \
-	    | { grep -E '^(eco|flow|views|macros|supplies|constraints|stream|Error|\[ERROR)|^[0-9]_[0-9a-z_]+:' || true; }; \
+	    | { grep -E '^(eco|flow|views|macros|supplies|constraints|stream|Error|\[ERROR)|^[0-9]_[0-9a-z_]+:' || true; } \
+	    || { echo "eco: flow_slice $(notdir $(basename $(1))) failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
 	echo "eco: flow_slice $(notdir $(basename $(1))) took $$(( $$(date +%s) - start )) s"
 endef
 
@@ -144,12 +145,12 @@ $(ECO_LAYOUT_OUT)/5_5_vt.odb: $(ECO_LAYOUT_OUT)/5_4_fix.odb flow/vt_stage.tcl fl
 
 $(ECO_LAYOUT_OUT)/5_5_vt.odb: export VT_MARGIN_PS := 0
 
-$(ECO_LAYOUT_OUT)/6_final.gds: $(ECO_LAYOUT_OUT)/5_5_vt.odb flow/finish.tcl flow/tidy.tcl $(BACKEND_COMMON)
+$(ECO_LAYOUT_OUT)/6_final.gds: $(ECO_LAYOUT_OUT)/5_5_vt.odb flow/finish.tcl flow/tidy.tcl flow/clip_pins.tcl $(BACKEND_COMMON)
 	$(call eco_stage,flow/finish.tcl)
 
 $(ECO_LAYOUT_OUT)/6_final.odb $(ECO_LAYOUT_OUT)/6_final.spef $(ECO_LAYOUT_OUT)/6_final.v: $(ECO_LAYOUT_OUT)/6_final.gds ;
 
-$(ECO_LAYOUT_OUT)/views/flow_slice_%.lib: $(ECO_LAYOUT_OUT)/6_final.gds flow/views.tcl $(BACKEND_COMMON)
+$(ECO_LAYOUT_OUT)/views/flow_slice_%.lib: $(ECO_LAYOUT_OUT)/6_final.gds flow/views.tcl flow/clip_pins.tcl $(BACKEND_COMMON)
 	$(call eco_stage,flow/views.tcl,$*)
 
 $(ECO_LAYOUT_OUT)/views/flow_slice.lef $(ECO_LAYOUT_OUT)/views/flow_slice.gds: $(ECO_LAYOUT_OUT)/views/flow_slice_slow.lib ;
@@ -172,7 +173,8 @@ define eco_top_stage
 	LEVEL=condor_ftu THREADS=$(ECO_THREADS) CORNERS="$(BACKEND_CORNERS)" ROUTED_STAGE=5_5_vt VT_LIST="$(SLICE_VT)" \
 	SLICE_VIEWS=$(abspath $(ECO_SLICE_VIEWS)) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui -threads $(ECO_THREADS) $(1) 2>&1 \
 	    | tee build/flow/condor_ftu/logs/$(notdir $(basename $(1))).log \
-	    | { grep -E '^(eco|flow|vt|macros|supplies|constraints|stream|Error|\[ERROR)|^[0-9]_[0-9a-z_]+:' || true; }; \
+	    | { grep -E '^(eco|flow|vt|macros|supplies|constraints|stream|Error|\[ERROR)|^[0-9]_[0-9a-z_]+:' || true; } \
+	    || { echo "eco: condor_ftu $(notdir $(basename $(1))) failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
 	echo "eco: condor_ftu $(notdir $(basename $(1))) took $$(( $$(date +%s) - start )) s"
 endef
 
