@@ -1478,11 +1478,17 @@ placed after global placement in each slice make this possible.
 
 The frozen RTL in ``rtl/`` stays as it is, so that make still rebuilds the
 frozen database, and it does not have the change. The ECO's RTL is the patch
-``eco/ptp.patch``. It adds the PTP compares to ``ctrl_match``, gives that block
-the canonical ports ``lo_port`` and ``hi_port`` that ``flow_classifier``
-already receives, and adds code 11 and row 48 to ``ftu_pkg``. No register is
-added or renamed, because code 11 fits the 4-bit control kind and row 48 the
-6-bit row. A bench change, when there is one, is the patch
+``eco/ptp.patch``. It compares the E1 port fields of ``hdr_parser`` with 319
+and 320 on either side and the E1 protocol with 17, and registers the result
+at E2 as one flag, ``parsed_ptp_udp``, beside the other parsed fields. It adds
+the EtherType compare and that flag to ``ctrl_match``, ahead of every other
+kind, and code 11 and row 48 to ``ftu_pkg``. That one register is added and
+none is renamed, because code 11 fits the 4-bit control kind and row 48 the
+6-bit row. A first form of the patch compared the canonical ports ``lo_port``
+and ``hi_port`` between E2 and E3 inside ``ctrl_match``; on the layout those
+compares hung behind port registers that already drive the 16 class rules
+across the slice, and the ECO'd slice missed setup by 69.5 ps (review finding
+R46). A bench change, when there is one, is the patch
 ``eco/ptp_tb.patch`` against ``tb/``. Make applies both, without fuzz, to
 copies in ``build/eco``, never to ``rtl/`` or ``tb/``, and stops when a patch
 no longer applies exactly.

@@ -1034,7 +1034,8 @@ def main():
     result = apply_patch(frozen, gates, flops, reconnects)
     result_names = dict(names[0])
     for instance in new_registers:
-        result_names[flop_names[instance]] = names[1][instance]
+        # A named new register keeps its own name in both netlists; an unnamed one takes its pairing name
+        result_names[flop_names[instance]] = names[1].get(instance, instance)
     result_points = endpoints(result, result_names)
     values = {}
     result_values = simulate(result, result_names, values, mask)
