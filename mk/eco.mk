@@ -198,9 +198,11 @@ $(ECO_TOP_OUT)/6_final.odb $(ECO_TOP_OUT)/6_final.spef $(ECO_TOP_OUT)/6_final.v:
 # The late change: the ECO'd slice, then the top with it, then flat timing and the clock check on both
 .PHONY: signoff-eco signoff-eco-slice signoff-eco-top
 signoff-eco:
-	$(MAKE) signoff-eco-slice
-	$(MAKE) signoff-eco-top
-	$(MAKE) -k flat-timing-eco clock-tree-eco
+	status=0; \
+	$(MAKE) signoff-eco-slice || status=1; \
+	$(MAKE) signoff-eco-top || status=1; \
+	$(MAKE) -k flat-timing-eco clock-tree-eco || status=1; \
+	exit $$status
 
 signoff-eco-slice: $(ECO_LAYOUT_OUT)/6_final.gds $(ECO_SLICE_VIEW_FILES)
 	signoff run signoff/flow_slice_eco.toml

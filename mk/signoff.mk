@@ -43,12 +43,18 @@ check-floorplan-top: build/flow/condor_ftu/3_4_place.odb
 	LEVEL=condor_ftu THREADS=$(THREADS) openroad -exit -no_init flow/check_floorplan.tcl
 
 # Sign-off of both levels from committed files: each layout to GDS, the command on each level,
-# then the project's own checks on what the command wrote
+# then the project's own checks on what the command wrote, then the late change
+# The two levels' layouts build side by side (-j 2), since the top's tree, routing and repair start on
+# the slice's global-route and routed views before the slice is finished. Each sign-off step then runs
+# even when one before it failed, so that one run gives every verdict; make fails at the end if any did.
 signoff:
-	$(MAKE) signoff-slice
-	$(MAKE) signoff-top
-	$(MAKE) -k own-checks
-	$(MAKE) signoff-eco
+	status=0; \
+	$(MAKE) -j 2 $(SLICE_BUILD)/6_final.gds $(SLICE_FINAL_VIEWS) $(TOP_BUILD)/6_final.gds || status=1; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	echo "signoff: make signoff ends with status $$status"; exit $$status
 
 # The slice's whole run, which the top's levels check reads
 signoff-slice: build/flow/flow_slice/6_final.gds $(SLICE_FINAL_VIEWS)
