@@ -82,8 +82,9 @@ proc mend_hold_paths {swapped rounds margin {paths 2000}} {
         }
         set changes {}
         foreach pin_name [lsort -unique $names] {
-            set pin [get_pins $pin_name]
-            if {[get_property $pin direction] ne "output"} continue
+            # A path that starts at a port (scan_in in shift mode) names the port, which is no pin
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq "" || [get_property $pin direction] ne "output"} continue
             set inst [$pin instance]
             if {$inst eq "NULL" || $inst eq ""} continue
             set db_inst [sta::sta_to_db_inst $inst]

@@ -51,8 +51,8 @@ backend-slice: final-slice views-slice
 # clock, and routes only those (flow/fix_stage.tcl), and swaps cells on its failing paths to SLVT on
 # the extracted layout (flow/vt_stage.tcl); top-final-5 read -24.0 ps of setup at SS without the swap,
 # on the final slice views.
-SLICE_ROUTED_STAGE ?= 5_5_vt
-TOP_ROUTED_STAGE ?= 5_5_vt
+SLICE_ROUTED_STAGE ?= 5_6_hold
+TOP_ROUTED_STAGE ?= 5_6_hold
 $(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/3_4_place.odb flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/cts.tcl)
 
@@ -72,6 +72,11 @@ $(SLICE_BUILD)/5_4_fix.odb: $(SLICE_BUILD)/5_3_eco.odb flow/fix_stage.tcl flow/m
 
 $(SLICE_BUILD)/5_5_vt.odb: $(SLICE_BUILD)/5_4_fix.odb flow/vt_stage.tcl flow/vt_swap.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/vt_stage.tcl,,$(SLICE_VT))
+
+# Hold on the swapped slice's extraction: delay buffers in front of the endpoints that still fail,
+# such as the scan input's path into the first register of chain 0 (flow/hold_eco.tcl)
+$(SLICE_BUILD)/5_6_hold.odb: $(SLICE_BUILD)/5_5_vt.odb flow/hold_eco.tcl $(BACKEND_COMMON)
+	$(call backend_stage,flow_slice,flow/hold_eco.tcl,,$(SLICE_VT),slow typical fast)
 
 $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/$(SLICE_ROUTED_STAGE).odb flow/finish.tcl flow/tidy.tcl flow/clip_pins.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/finish.tcl,,$(SLICE_VT))
@@ -143,6 +148,11 @@ $(TOP_BUILD)/5_5_vt.odb: $(TOP_BUILD)/$(TOP_VT_FROM).odb flow/vt_stage.tcl flow/
 	$(call backend_stage,condor_ftu,flow/vt_stage.tcl,,$(SLICE_VT))
 
 $(TOP_BUILD)/5_5_vt.odb: export VT_FROM := $(TOP_VT_FROM)
+
+# Hold on the swapped top's extraction: delay buffers in front of the endpoints that still fail,
+# such as scan-shift paths with no cell between two registers (flow/hold_eco.tcl)
+$(TOP_BUILD)/5_6_hold.odb: $(TOP_BUILD)/5_5_vt.odb flow/hold_eco.tcl $(SLICE_FINAL_VIEWS) $(TOP_BACKEND_COMMON)
+	$(call backend_stage,condor_ftu,flow/hold_eco.tcl,,$(SLICE_VT),slow typical fast)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/$(TOP_ROUTED_STAGE).odb flow/finish.tcl flow/tidy.tcl $(SLICE_FINAL_VIEWS) $(SLICE_VIEW_DIR)/flow_slice.gds $(TOP_BACKEND_COMMON)
 	$(call backend_stage,condor_ftu,flow/finish.tcl,,$(SLICE_VT))

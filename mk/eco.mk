@@ -115,7 +115,7 @@ define eco_stage
 	@ln -sfn $(CURDIR)/constraints $(ECO_LAYOUT)/constraints
 	@echo "eco: flow_slice $(notdir $(basename $(1)))$(if $(2), $(2))"
 	set -o pipefail; start=$$(date +%s); cd $(ECO_LAYOUT) && \
-	LEVEL=flow_slice THREADS=$(ECO_THREADS) CORNERS="$(if $(3),$(3),$(if $(2),$(2),$(BACKEND_CORNERS)))" ROUTED_STAGE=5_5_vt VT_LIST="$(SLICE_VT)" \
+	LEVEL=flow_slice THREADS=$(ECO_THREADS) CORNERS="$(if $(3),$(3),$(if $(2),$(2),$(BACKEND_CORNERS)))" ROUTED_STAGE=5_6_hold VT_LIST="$(SLICE_VT)" \
 	ECO_FROZEN_DB=$(abspath $(ECO_FROZEN_DB)) ECO_FROZEN_SPEF=$(abspath $(ECO_FROZEN_SPEF)) \
 	ECO_FROZEN_NETLIST=$(abspath $(ECO_FROZEN_NETLIST)) ECO_PATCHED_NETLIST=$(abspath $(ECO_PATCHED_NETLIST)) \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui -threads $(ECO_THREADS) $(1) 2>&1 \
@@ -145,7 +145,10 @@ $(ECO_LAYOUT_OUT)/5_5_vt.odb: $(ECO_LAYOUT_OUT)/5_4_fix.odb flow/vt_stage.tcl fl
 
 $(ECO_LAYOUT_OUT)/5_5_vt.odb: export VT_MARGIN_PS := 0
 
-$(ECO_LAYOUT_OUT)/6_final.gds: $(ECO_LAYOUT_OUT)/5_5_vt.odb flow/finish.tcl flow/tidy.tcl flow/clip_pins.tcl $(BACKEND_COMMON)
+$(ECO_LAYOUT_OUT)/5_6_hold.odb: $(ECO_LAYOUT_OUT)/5_5_vt.odb flow/hold_eco.tcl $(BACKEND_COMMON)
+	$(call eco_stage,flow/hold_eco.tcl,,slow typical fast)
+
+$(ECO_LAYOUT_OUT)/6_final.gds: $(ECO_LAYOUT_OUT)/5_6_hold.odb flow/finish.tcl flow/tidy.tcl flow/clip_pins.tcl $(BACKEND_COMMON)
 	$(call eco_stage,flow/finish.tcl)
 
 $(ECO_LAYOUT_OUT)/6_final.odb $(ECO_LAYOUT_OUT)/6_final.spef $(ECO_LAYOUT_OUT)/6_final.v: $(ECO_LAYOUT_OUT)/6_final.gds ;
@@ -170,7 +173,7 @@ define eco_top_stage
 	@ln -sfn $(CURDIR)/constraints $(ECO_TOP_LAYOUT)/constraints
 	@echo "eco: condor_ftu $(notdir $(basename $(1)))"
 	set -o pipefail; start=$$(date +%s); cd $(ECO_TOP_LAYOUT) && \
-	LEVEL=condor_ftu THREADS=$(ECO_THREADS) CORNERS="$(BACKEND_CORNERS)" ROUTED_STAGE=5_5_vt VT_LIST="$(SLICE_VT)" \
+	LEVEL=condor_ftu THREADS=$(ECO_THREADS) CORNERS="$(BACKEND_CORNERS)" ROUTED_STAGE=5_6_hold VT_LIST="$(SLICE_VT)" \
 	SLICE_VIEWS=$(abspath $(ECO_SLICE_VIEWS)) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui -threads $(ECO_THREADS) $(1) 2>&1 \
 	    | tee build/flow/condor_ftu/logs/$(notdir $(basename $(1))).log \
 	    | { grep -E '^(eco|flow|vt|macros|supplies|constraints|stream|Error|\[ERROR)|^[0-9]_[0-9a-z_]+:' || true; } \
@@ -190,7 +193,10 @@ $(ECO_TOP_OUT)/5_5_vt.odb: $(ECO_TOP_OUT)/$(TOP_VT_FROM).odb flow/vt_stage.tcl f
 
 $(ECO_TOP_OUT)/5_5_vt.odb: export VT_FROM := $(TOP_VT_FROM)
 
-$(ECO_TOP_OUT)/6_final.gds: $(ECO_TOP_OUT)/5_5_vt.odb flow/finish.tcl flow/tidy.tcl $(ECO_SLICE_VIEW_FILES) $(TOP_BACKEND_COMMON)
+$(ECO_TOP_OUT)/5_6_hold.odb: $(ECO_TOP_OUT)/5_5_vt.odb flow/hold_eco.tcl $(ECO_SLICE_VIEW_FILES) $(TOP_BACKEND_COMMON)
+	$(call eco_top_stage,flow/hold_eco.tcl)
+
+$(ECO_TOP_OUT)/6_final.gds: $(ECO_TOP_OUT)/5_6_hold.odb flow/finish.tcl flow/tidy.tcl $(ECO_SLICE_VIEW_FILES) $(TOP_BACKEND_COMMON)
 	$(call eco_top_stage,flow/finish.tcl)
 
 $(ECO_TOP_OUT)/6_final.odb $(ECO_TOP_OUT)/6_final.spef $(ECO_TOP_OUT)/6_final.v: $(ECO_TOP_OUT)/6_final.gds ;

@@ -1,0 +1,183 @@
+# Hold repair on a routed level after its threshold swap, timed on the level's own extraction
+# The routed-layout repair mends hold on the global router's guides and then upsizes clock drivers
+# over the slew limit, which moves some registers' clock edges. At the top that left scan-shift paths
+# from one port buffer's head register straight to the next register's scan input, with no cell
+# between them, 14.5 ps short of hold at FF and 15.8 ps at SS (top-eco-4): the gated head branch
+# reaches the launching register about 67 ps before the delay chain reaches the capturing one. The
+# threshold swap can only slow cells that stand on a path, and such a path has none. This stage puts
+# delay buffers in front of each failing endpoint, right beside it, timed on the extraction (a new net
+# to an adjacent pin has next to no wire), legalizes only the new cells and routes only their nets.
+source flow/common.tcl
+source flow/backend.tcl
+set from [expr {[info exists ::env(HOLD_FROM)] ? $::env(HOLD_FROM) : "5_5_vt"}]
+load_built_checkpoint $from.odb
+foreach corner $corners {
+    read_spef -corner $corner $out/$from.spef
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+report_corners 5_6_before
+
+# Hold margin in ps at every corner, the delay cell, and bounds on the work
+# The margin covers the difference between this stage's timing of the new nets and the extraction
+# after routing. An endpoint takes a buffer only while its setup keeps 100 ps.
+set margin 5.0
+set setup_keep 100.0
+set delay_cell BUFx2_ASAP7_75t_R
+set max_rounds 6
+set max_buffers 200
+if {[$db findMaster $delay_cell] eq "NULL"} {
+    error "hold: no master $delay_cell"
+}
+
+# Keep each cell's place and master and each net's pins, to find what changes
+proc net_pins {net} {
+    set pins [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]
+    return [lsort [concat $pins [lmap port [$net getBTerms] {$port getName}]]]
+}
+proc is_fill {inst} {
+    return [regexp {^(FILLER|TAPCELL)} [[$inst getMaster] getName]]
+}
+remove_fillers
+set before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before [$net getName] [net_pins $net]
+    }
+}
+set cells {}
+foreach inst [$block getInsts] {
+    if {![is_fill $inst]} {
+        dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+}
+
+# The failing hold endpoints at every corner: each pin's name with its worst slack and the pin
+proc failing_endpoints {margin} {
+    set worst {}
+    foreach corner $::corners {
+        foreach path [find_timing_paths -path_delay min -corner $corner -sort_by_slack -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max $margin] {
+            set pin [get_property $path endpoint]
+            set name [get_full_name $pin]
+            set slack [get_property $path slack]
+            if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
+                dict set worst $name [list $slack $pin]
+            }
+        }
+    }
+    return $worst
+}
+
+global_route -start_incremental
+set added 0
+set skipped {}
+for {set round 1} {$round <= $max_rounds} {incr round} {
+    set failing [failing_endpoints $margin]
+    if {![dict size $failing]} break
+    set inserted 0
+    dict for {name entry} $failing {
+        lassign $entry slack pin
+        if {[dict exists $skipped $name]} continue
+        set setup [get_property $pin slack_max]
+        if {$setup ne "INF" && $setup < $setup_keep} {
+            puts [format "hold: %s keeps its %.1f ps of hold miss, its setup slack is %.1f ps" $name $slack $setup]
+            dict set skipped $name 1
+            continue
+        }
+        if {$added >= $max_buffers} {
+            error "hold: more than $max_buffers delay buffers needed"
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        lassign [$inst getLocation] x y
+        set buffer hold_eco_$added
+        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name $buffer -net_name ${buffer}_net
+        incr added
+        incr inserted
+    }
+    puts [format "hold: round %d, %d endpoints under %.1f ps, %d delay buffers added" $round [dict size $failing] $margin $inserted]
+    if {!$inserted} break
+}
+set left [failing_endpoints 0.0]
+puts [format "hold: %d delay buffers added, %d endpoints left with negative hold slack before routing" $added [dict size $left]]
+
+# With nothing to mend the layout and its extraction pass on as they are
+if {!$added} {
+    write_db $out/5_6_hold.odb
+    file copy -force $out/$from.spef $out/5_6_hold.spef
+    puts "5_6_hold: no delay buffer needed, $from passed on unchanged"
+    report_corners 5_6_hold
+    report_worst_paths 5_6_hold
+    exit
+}
+
+# Legalize only the new cells
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# Take up the wires of the nets whose pins changed and route them again
+set changed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [net_pins $net]} {
+        dict set changed [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+puts "hold: [dict size $changed] nets to route again"
+global_route -end_incremental
+for {set attempt 1} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route -output_drc $out/reports/5_6_hold_drc.rpt -drc_report_iter_step 5 \
+        -droute_end_iter 64 -verbose 1} message]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {!$failed} break
+    set names [lsort -unique [lmap {- name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $log] {set name}]]
+    if {$attempt == 4 || ![llength $names]} {
+        error "hold: detailed route failed: $message"
+    }
+    foreach name $names {
+        foreach term [[$block findInst $name] getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "hold: $name had no access point, its nets are taken up and routed again"
+    }
+}
+set markers 0
+if {[file exists $out/reports/5_6_hold_drc.rpt]} {
+    set file [open $out/reports/5_6_hold_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+}
+puts "5_6_hold: $markers routing markers left"
+if {![design_is_routed]} {
+    error "flow: nets are left unrouted"
+}
+
+# Time the result on a new extraction
+write_db $out/5_6_hold.odb
+extract_corners $out/5_6_hold.spef
+set left [failing_endpoints 0.0]
+puts "5_6_hold: [dict size $left] endpoints with negative hold slack after extraction"
+report_clock_tree 5_6_hold
+report_corners 5_6_hold
+report_worst_paths 5_6_hold
