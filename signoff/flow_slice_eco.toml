@@ -14,22 +14,22 @@ start = "build/flow/flow_slice/6_final.odb"
 keep = ["pins", "pin_order", "outline"]
 reason = "the late change keeps the slice's outline, pins and macros; it adds and removes cells, so placement is not kept"
 
-# Under 1% of the frozen slice's 49,331 instances change or move; the SRAMs are fixed in place
+# Under 1% of the frozen slice's 46,490 instances (fill and taps left out) change or move; the SRAMs are fixed in place
 [[goal]]
 figure = "cells_added"
-max = 490
+max = 464
 
 [[goal]]
 figure = "cells_removed"
-max = 490
+max = 464
 
 [[goal]]
 figure = "cells_resized"
-max = 490
+max = 464
 
 [[goal]]
 figure = "cells_moved"
-max = 490
+max = 464
 
 [[mode]]
 name = "func"
