@@ -7,7 +7,7 @@ failure, which the Condor-FTU Specification now fixes, and two (R10 and R19)
 were answered without a change. The last column names the testbench run or the
 layout run that shows the outcome. Rows R28 to R35 come from a review of the
 rebuilt floorplan (taller and narrower slices, the egress SRAMs along the
-strip's south edge under a continuous routing band). Rows R36 to R45 come
+strip's south edge under a continuous routing band). Rows R36 to R47 come
 from reading sign-off's reports and the layouts of the rebuilt levels.
 Testbench runs are named as they are started, and layout runs by their record
 in ``runs/``.
@@ -476,3 +476,37 @@ in ``runs/``.
        nanometre; its routing connects inside the clipped shapes.
      - the top's global route on the rebuilt slice's abstract, LVS and the
        macro views in the top's sign-off run
+   * - R46
+     - The first form of the PTP patch compared ``lo_port`` and ``hi_port``
+       with 319 and 320 between the E2 and E3 registers inside
+       ``ctrl_match``. On the layout those port registers already drive the
+       16 class rules' range compares across the slice: after the ECO's
+       fix stage and threshold swap, ``hi_port[10]`` reached
+       ``frame_control[0]`` through an inverter on 35 fF and patch gates on
+       15 to 23 fF of wire, and setup missed by 69.5 ps (slice-fix-eco-1).
+     - serious
+     - The patch compares the E1 port fields and protocol in ``hdr_parser``
+       beside the pair ordering and registers the result at E2 as one flag,
+       ``parsed_ptp_udp``; ``ctrl_match`` takes that flag and the EtherType
+       compare. Latency, codes and rows are unchanged, and the ECO adds one
+       register, which takes a spare scan flop.
+     - the ECO benches (``make ptp-bench-slice ptp-bench-top``) and the ECO's
+       sign-off run (``signoff/flow_slice_eco.toml``)
+   * - R47
+     - Hold misses that no threshold swap can mend: at the top, scan-shift
+       paths run from a port buffer's head register straight to the next
+       register's scan input with no cell between them, and the gated head
+       branch reaches the launching register about 67 ps before the delay
+       chain reaches the capturing one (-14.5 ps at FF, -15.8 ps at SS in
+       top-eco-4). The routed-layout repair mends hold on the router's guides
+       before it upsizes clock drivers, so such misses appear after it. The
+       swap's hold rounds also stopped on a path that starts at the
+       ``scan_in[0]`` port (``STA-2200``).
+     - serious
+     - A hold stage after the swap on each level and on the ECO
+       (``flow/hold_eco.tcl``, ``5_6_hold``) puts delay buffers beside each
+       endpoint under 5 ps at any corner, timed on the level's extraction,
+       while its setup keeps 100 ps, legalizes only them and routes only
+       their nets. The swap's hold rounds skip a path's port.
+     - the hold stage's records in ``runs/`` and the sign-off runs of both
+       levels

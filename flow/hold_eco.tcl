@@ -70,6 +70,132 @@ proc failing_endpoints {margin} {
 }
 
 global_route -start_incremental
+
+# Hang port registers whose clock strays from the ports' mean on a neighbour's leaf
+# Sign-off bounds the clock skew over the registers at the ports to 50 ps. The slice's tree put
+# fwd_tdata[66]_reg on a leaf behind a long run of repair buffers, 87 ps after the ports' mean at SS
+# (slice-signoff-11). Such a register moves to the leaf net of the nearest port register that is
+# close to the mean; its data paths keep hundreds of ps of setup, and the hold repair below times
+# them after the move.
+source flow/clock_tree.tcl
+proc is_repeater {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach port [$block getBTerms] {
+        if {[regexp {^(clk|hclk|rst_n|hrst_n|scan_|test_)} [$port getName]]} continue
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set work [list $net]
+        for {set depth 0} {$depth < 12 && [llength $work]} {incr depth} {
+            set next {}
+            foreach net $work {
+                foreach term [$net getITerms] {
+                    set inst [$term getInst]
+                    set output [expr {[$port getIoType] eq "OUTPUT"}]
+                    if {$output != [$term isOutputSignal]} continue
+                    if {[[$inst getMaster] isSequential]} {
+                        if {$output || [[$term getMTerm] getName] eq "D"} {
+                            dict set registers [$inst getName] $inst
+                        }
+                    } elseif {[is_repeater $inst]} {
+                        foreach other [$inst getITerms] {
+                            if {[$other isOutputSignal] != $output && [$other getNet] ne "NULL"} {
+                                lappend next [$other getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set work $next
+        }
+    }
+    return [dict values $registers]
+}
+# The gate or port that a clock net comes from, through buffers: a register may change leaves only
+# below the same clock gate
+proc clock_source {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return port
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+proc port_clock_spread {registers} {
+    set times {}
+    foreach inst $registers {
+        dict set times [$inst getName] [slow_arrival "[$inst getName]/CLK"]
+    }
+    set values [dict values $times]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [list $times $mean]
+}
+set port_limit 35.0
+set port_band 15.0
+set port_reach [ord::microns_to_dbu 50]
+set registers [port_registers]
+set moved 0
+if {[llength $registers]} {
+    lassign [port_clock_spread $registers] times mean
+    set worst 0.0
+    set outliers {}
+    set anchors {}
+    foreach inst $registers {
+        set offset [expr {[dict get $times [$inst getName]] - $mean}]
+        set worst [expr {max($worst, abs($offset))}]
+        if {abs($offset) > $port_limit} {
+            lappend outliers $inst
+        } elseif {abs($offset) <= $port_band} {
+            lappend anchors $inst
+        }
+    }
+    puts [format "hold: %d port registers, mean clock arrival %.1f ps at SS, worst %.1f ps off it, %d over %.0f ps" \
+        [llength $registers] $mean $worst [llength $outliers] $port_limit]
+    foreach inst $outliers {
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance 0
+        set source [clock_source [[$inst findITerm CLK] getNet]]
+        foreach anchor $anchors {
+            if {[clock_source [[$anchor findITerm CLK] getNet]] ne $source} continue
+            lassign [$anchor getLocation] ax ay
+            set distance [expr {abs($ax - $x) + abs($ay - $y)}]
+            if {$distance <= $port_reach && ($best eq "" || $distance < $best_distance)} {
+                set best $anchor
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts "hold: no port register near the mean within 50 um under the same clock source as [$inst getName]; it stays"
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        set old_net [[$clock getNet] getName]
+        set to [[$best findITerm CLK] getNet]
+        $clock disconnect
+        $clock connect $to
+        incr moved
+        puts [format "hold: %s moves from %s (%.1f ps) to %s beside %s (%.1f ps), %.1f um away" [$inst getName] $old_net \
+            [dict get $times [$inst getName]] [$to getName] [$best getName] [dict get $times [$best getName]] \
+            [ord::dbu_to_microns $best_distance]]
+    }
+    if {$moved} {
+        lassign [port_clock_spread $registers] times mean
+        set worst 0.0
+        foreach value [dict values $times] {
+            set worst [expr {max($worst, abs($value - $mean))}]
+        }
+        puts [format "hold: after %d moves, worst port register %.1f ps off the mean %.1f ps at SS" $moved $worst $mean]
+    }
+}
+
 set added 0
 set skipped {}
 for {set round 1} {$round <= $max_rounds} {incr round} {
@@ -103,11 +229,16 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 set left [failing_endpoints 0.0]
 puts [format "hold: %d delay buffers added, %d endpoints left with negative hold slack before routing" $added [dict size $left]]
 
+if {[info exists ::env(HOLD_DRY_RUN)]} {
+    puts "hold: dry run ends before legalization"
+    exit
+}
+
 # With nothing to mend the layout and its extraction pass on as they are
-if {!$added} {
+if {!$added && !$moved} {
     write_db $out/5_6_hold.odb
     file copy -force $out/$from.spef $out/5_6_hold.spef
-    puts "5_6_hold: no delay buffer needed, $from passed on unchanged"
+    puts "5_6_hold: no register moved and no delay buffer needed, $from passed on unchanged"
     report_corners 5_6_hold
     report_worst_paths 5_6_hold
     exit
