@@ -22,6 +22,7 @@ report_corners 5_6_before
 # The margin covers the difference between this stage's timing of the new nets and the extraction
 # after routing. An endpoint takes a buffer only while its setup keeps 100 ps.
 set margin 5.0
+set port_margin 20.0
 set setup_keep 100.0
 set delay_cell BUFx2_ASAP7_75t_R
 set max_rounds 6
@@ -53,14 +54,22 @@ foreach inst [$block getInsts] {
 }
 
 # The failing hold endpoints at every corner: each pin's name with its worst slack and the pin
-proc failing_endpoints {margin} {
+# A path from an input port keeps a wider margin: sign-off read cfg_wdata[2] into
+# u_slice_regs.access_data[2]_reg 0.05 ps short of hold at FF, where this stage read +8.5 ps with
+# three corners loaded and +15.1 ps with the fast corner alone (slice-signoff-12).
+proc failing_endpoints {margin {port_margin ""}} {
+    if {$port_margin eq ""} {
+        set port_margin $margin
+    }
     set worst {}
     foreach corner $::corners {
         foreach path [find_timing_paths -path_delay min -corner $corner -sort_by_slack -group_path_count 1000 \
-                -endpoint_path_count 1 -slack_max $margin] {
+                -endpoint_path_count 1 -slack_max [expr {max($margin, $port_margin)}]] {
             set pin [get_property $path endpoint]
             set name [get_full_name $pin]
             set slack [get_property $path slack]
+            set from_port [llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]
+            if {$slack >= ($from_port ? $port_margin : $margin)} continue
             if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
                 dict set worst $name [list $slack $pin]
             }
@@ -199,7 +208,7 @@ if {[llength $registers]} {
 set added 0
 set skipped {}
 for {set round 1} {$round <= $max_rounds} {incr round} {
-    set failing [failing_endpoints $margin]
+    set failing [failing_endpoints $margin $port_margin]
     if {![dict size $failing]} break
     set inserted 0
     dict for {name entry} $failing {
@@ -223,7 +232,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         incr added
         incr inserted
     }
-    puts [format "hold: round %d, %d endpoints under %.1f ps, %d delay buffers added" $round [dict size $failing] $margin $inserted]
+    puts [format "hold: round %d, %d endpoints under %.1f ps (%.1f ps from a port), %d delay buffers added" $round [dict size $failing] $margin $port_margin $inserted]
     if {!$inserted} break
 }
 set left [failing_endpoints 0.0]

@@ -456,3 +456,57 @@ repair (slice-eco-10) then took 7,636 s:
 Setup after the repair is 13.3 ps better than on slice-final-7 (-100.4 ps).
 The fix stage, threshold swap, finish and views had not finished when the
 runs were stopped; the slice restarts from this checkpoint.
+
+The slice's last stages on the frozen pins, runs slice-fix-5 to slice-final-9
+-----------------------------------------------------------------------------
+
+The slice went on from slice-eco-10 (commit e6fa1a5 onwards, 8 threads). The
+fix stage (slice-fix-5) sized 202 cells on the extraction, found no clock net
+over its limit and 16 slew pins on 5 nets, and routed 542 nets again. The
+threshold swap (slice-vt-4) first stopped on a hold path that starts at the
+``scan_in[0]`` port (``STA-2200``, review finding R47); with the port skipped
+it took 743 cells to SLVT:
+
+.. code-block:: text
+
+   5_4_fix: 0 routing markers left
+   5_4_fix: 0 pins over 320 ps at the slow corner after extraction
+   5_4_fix: slow setup -50.3 tns -3482.5 hold 24.6 hold_tns 0.0; typical setup 101.7 ...; fast setup 149.0 tns 0.0 hold -3.1 hold_tns -3.1; cells 49638, ...; 2440 s
+   vt: round 1, 208 failing paths, 743 cells to SLVT; setup 10.2 ps, hold -5.7 ps at FF, 12.7 ps at SS
+   vt: hold round 1, 2 failing paths, 3 cells slower; setup 10.2 ps, hold -3.1 ps at FF
+   vt: 742 SLVT cells of 46474 (1.6%)
+   5_5_vt: slow setup 10.2 tns 0.0 hold 12.7 hold_tns 0.0; fast setup 163.5 tns 0.0 hold -3.1 hold_tns -3.1; cells 49638, ...
+
+The -3.1 ps at FF is the path from ``scan_in[0]`` into the first register of
+chain 0 through three buffers, which no flavour swap mends. The new hold stage
+(``flow/hold_eco.tcl``, slice-hold-1) put a BUFx2 beside each of the 11
+endpoints under 5 ps at any corner and routed their 22 nets: 0 markers,
+setup +10.2 ps at SS, hold +5.0 ps at FF. Finished as slice-final-8, its
+whole sign-off run (slice-signoff-11) passed 27 checks and failed one:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 1370 s
+           fail port_skew/func/SS/clk: 0.08731 ns (at most 0.05), fwd_tdata[66]_reg/CLK at 0.5444, mean 0.4571; 1 of 700 port registers over
+           fail port_skew/func/TT/clk: 0.06314 ns (at most 0.05), fwd_tdata[66]_reg/CLK at 0.4069, mean 0.3438; 1 of 700 port registers over
+
+The tree had hung ``fwd_tdata[66]_reg`` on ``clknet_leaf_1_clk``, a leaf of
+the stats unit's length queue behind two wire buffers and a ``max_length``
+buffer, 87 ps after the ports' mean; its data paths kept 722 ps of setup on
+D and 150 ps at the ``fwd_tdata[66]`` output. The hold stage now moves a
+port register whose clock strays more than 35 ps from the ports' mean at SS
+to the leaf net of the nearest port register within 15 ps of the mean and
+under the same clock source. In slice-hold-2 (from slice-vt-4 again):
+
+.. code-block:: text
+
+   hold: 623 port registers, mean clock arrival 466.1 ps at SS, worst 78.2 ps off it, 1 over 35 ps
+   hold: fwd_tdata\[66\]_reg moves from clknet_leaf_1_clk (544.4 ps) to clknet_leaf_0_clk beside fwd_tdata\[71\]_reg (467.3 ps), 2.2 um away
+   hold: after 1 moves, worst port register 24.9 ps off the mean 466.0 ps at SS
+   hold: 11 delay buffers added, 0 endpoints left with negative hold slack before routing
+   5_6_hold: 0 routing markers left
+   5_6_hold: slow setup 10.2 tns 0.0 hold 12.7 hold_tns 0.0; typical setup 120.4 ...; fast setup 163.5 tns 0.0 hold 5.0 hold_tns 0.0; cells 49649, ...; 2107 s
+   6_final: slow setup 10.2 tns 0.0 hold 12.7 hold_tns 0.0; fast setup 163.5 tns 0.0 hold 5.0 hold_tns 0.0; cells 49649, cell area 6377 um2, macros 7174 um2, utilization 61.3%
+
+That layout, finished as slice-final-9, is the frozen slice of the late
+change: 46,490 instances without fill and taps.

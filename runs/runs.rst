@@ -1450,3 +1450,80 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 0
      - 103,967
      - condor_ftu_route.rst
+   * - slice-fix-5
+     - slice
+     - 76f25e6, e6fa1a5
+     - fix stage on slice-eco-10: 202 cells sized on the extraction, 16 slew pins on 5 nets mended, 542 nets routed again, 0 markers
+     - -50.3
+     - -3,482.5
+     - -3.1 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - flow_slice_route.rst
+   * - slice-vt-4
+     - slice
+     - 76f25e6, b7f110a
+     - threshold swap of slice-fix-5: 743 cells to SLVT (1.6%), 3 slower for hold; its hold rounds first stopped on the scan_in[0] port (STA-2200)
+     - +10.2
+     - 0.0
+     - -3.1 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - flow_slice_route.rst
+   * - slice-hold-1
+     - slice
+     - 76f25e6, b7f110a
+     - hold stage on slice-vt-4: 11 delay buffers, 22 nets routed again, 0 markers; finished as slice-final-8
+     - +10.2
+     - 0.0
+     - +5.0 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - flow_slice_route.rst
+   * - slice-signoff-11
+     - slice
+     - 76f25e6, b7f110a
+     - whole sign-off of slice-final-8, recorded: SIGNOFF FAIL, 27 pass; clocks fails on port skew, fwd_tdata[66]_reg 87.3 ps after the ports' mean at SS (63.1 ps at TT)
+     - +10.2 (SS)
+     - -
+     - +0.2 (FF)
+     - -
+     - 0 rule markers
+     - 23,812 (die)
+     - flow_slice_route.rst
+   * - slice-hold-2
+     - slice
+     - 76f25e6, 8fbce49
+     - hold stage on slice-vt-4 with the port clock mend: fwd_tdata[66]_reg to a neighbour's leaf (worst port register 24.9 ps off the mean), 11 delay buffers, 24 nets routed again, 0 markers; finished as slice-final-9, the frozen slice (46,490 instances without fill and taps)
+     - +10.2
+     - 0.0
+     - +5.0 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - flow_slice_route.rst
+   * - top-vt-3
+     - top
+     - 160d911, b7f110a
+     - threshold swap of top-eco-4 on slice-final-8's views: 59 cells to SLVT (0.2%), 4 slower for hold
+     - +12.3
+     - 0.0
+     - -6.6 (FF)
+     - -
+     - 0
+     - 120,989 (die)
+     - condor_ftu_route.rst
+   * - top-hold-1
+     - top
+     - 160d911, b7f110a
+     - hold stage on top-vt-3: 11 delay buffers, 22 nets routed again, 0 markers; finished as top-final-10 (35,437 cells)
+     - +12.3
+     - 0.0
+     - +5.2 (FF)
+     - -
+     - 0
+     - 120,989 (die)
+     - condor_ftu_route.rst
