@@ -244,7 +244,7 @@ if {[info exists ::env(HOLD_DRY_RUN)]} {
 }
 
 # With nothing to mend the layout and its extraction pass on as they are
-if {!$added && !$moved} {
+if {!$added && !$moved && $level ne "condor_ftu"} {
     write_db $out/5_6_hold.odb
     file copy -force $out/$from.spef $out/5_6_hold.spef
     puts "5_6_hold: no register moved and no delay buffer needed, $from passed on unchanged"
@@ -268,8 +268,21 @@ foreach inst $held {
 check_placement
 global_connect
 
-# Take up the wires of the nets whose pins changed and route them again
+# Take up the wires of the nets whose pins changed, and of the nets that sign-off's rule check
+# marked and the router passed, and route them again
+# top-signoff-10 found an M1 piece under the minimum area on this clock net at (127.197, 30.015) um,
+# as top-signoff-7 did at (127.197, 22.185) um.
 set changed {}
+foreach name [expr {$level eq "condor_ftu" ? {clknet_1_1_0_u_egress0.h0_clock} : {}}] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "hold: net $name is not in the layout"
+    }
+    dict set changed $name 1
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     if {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [net_pins $net]} {

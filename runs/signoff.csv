@@ -23,10 +23,10 @@ flow_slice,core_area_um2,22106.5
 flow_slice,die_area_um2,23812.3
 flow_slice,excepted_endpoints,4
 flow_slice,exceptions,4
-flow_slice,hold_slack_ns,0.000214
+flow_slice,hold_slack_ns,-5.3e-05
 flow_slice,max_delays_ns,0.5
 flow_slice,period_ns,1
-flow_slice,power_mw,45.6671
+flow_slice,power_mw,45.667
 flow_slice,setup_slack_ns,0.010198
 flow_slice,synth_cells,37294
 flow_slice,timed_endpoints,28554
