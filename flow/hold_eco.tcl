@@ -137,10 +137,12 @@ proc clock_source {net} {
         set net [[$driver findITerm A] getNet]
     }
 }
+# Registers of the clk domain only: the top's bus registers run on hclk
 proc port_clock_spread {registers} {
     set times {}
     foreach inst $registers {
-        dict set times [$inst getName] [slow_arrival "[$inst getName]/CLK"]
+        if {[catch {slow_arrival "[$inst getName]/CLK"} arrival]} continue
+        dict set times [$inst getName] $arrival
     }
     set values [dict values $times]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -156,6 +158,7 @@ if {[llength $registers]} {
     set worst 0.0
     set outliers {}
     set anchors {}
+    set registers [lmap inst $registers {expr {[dict exists $times [$inst getName]] ? $inst : [continue]}}]
     foreach inst $registers {
         set offset [expr {[dict get $times [$inst getName]] - $mean}]
         set worst [expr {max($worst, abs($offset))}]
@@ -165,7 +168,7 @@ if {[llength $registers]} {
             lappend anchors $inst
         }
     }
-    puts [format "hold: %d port registers, mean clock arrival %.1f ps at SS, worst %.1f ps off it, %d over %.0f ps" \
+    puts [format "hold: %d port registers on clk, mean clock arrival %.1f ps at SS, worst %.1f ps off it, %d over %.0f ps" \
         [llength $registers] $mean $worst [llength $outliers] $port_limit]
     foreach inst $outliers {
         lassign [$inst getLocation] x y
@@ -216,7 +219,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         if {[dict exists $skipped $name]} continue
         set setup [get_property $pin slack_max]
         if {$setup ne "INF" && $setup < $setup_keep} {
-            puts [format "hold: %s keeps its %.1f ps of hold miss, its setup slack is %.1f ps" $name $slack $setup]
+            puts [format "hold: %s keeps its hold slack of %.1f ps, its setup slack is %.1f ps" $name $slack $setup]
             dict set skipped $name 1
             continue
         }
