@@ -7,7 +7,7 @@ failure, which the Condor-FTU Specification now fixes, and two (R10 and R19)
 were answered without a change. The last column names the testbench run or the
 layout run that shows the outcome. Rows R28 to R35 come from a review of the
 rebuilt floorplan (taller and narrower slices, the egress SRAMs along the
-strip's south edge under a continuous routing band). Rows R36 to R47 come
+strip's south edge under a continuous routing band). Rows R36 to R48 come
 from reading sign-off's reports and the layouts of the rebuilt levels.
 Testbench runs are named as they are started, and layout runs by their record
 in ``runs/``.
@@ -507,6 +507,24 @@ in ``runs/``.
        (``flow/hold_eco.tcl``, ``5_6_hold``) puts delay buffers beside each
        endpoint under 5 ps at any corner, timed on the level's extraction,
        while its setup keeps 100 ps, legalizes only them and routes only
-       their nets. The swap's hold rounds skip a path's port.
+       their nets. A path from an input port keeps 20 ps, since sign-off
+       read ``cfg_wdata[2]`` 0.05 ps short of hold at FF where the stage
+       read +8.5 ps (slice-signoff-12). The swap's hold rounds skip a path's
+       port.
      - the hold stage's records in ``runs/`` and the sign-off runs of both
        levels
+   * - R48
+     - The slice's tree hung one port register, ``fwd_tdata[66]_reg``, on a
+       leaf of the stats unit's length queue behind two wire buffers and a
+       ``max_length`` buffer, 87 ps after the ports' mean clock arrival at SS
+       against the 50 ps that sign-off allows (slice-signoff-11). The tree
+       builder clusters sinks by place and does not keep port registers
+       together.
+     - moderate
+     - The hold stage first moves a port register whose clock strays more
+       than 35 ps from the ports' mean at SS to the leaf net of the nearest
+       port register within 15 ps of the mean under the same clock source
+       (2.2 um away here; worst port register then 24.9 ps off the mean).
+       The register's data paths keep 722 ps of setup on D and 150 ps at
+       its output, and the hold repair after the move times them.
+     - the clocks check in the slice's sign-off run
