@@ -210,6 +210,7 @@ if {[llength $registers]} {
 
 set added 0
 set skipped {}
+set targets {}
 for {set round 1} {$round <= $max_rounds} {incr round} {
     set failing [failing_endpoints $margin $port_margin]
     if {![dict size $failing]} break
@@ -226,9 +227,14 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         if {$added >= $max_buffers} {
             error "hold: more than $max_buffers delay buffers needed"
         }
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        lassign [$inst getLocation] x y
+        # Place the buffer at the pin: an endpoint on a slice's pin belongs to the whole slice, whose
+        # origin lies tens of um away (top-hold-2 put 81 buffers there, and setup read -1439.6 ps)
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+        if {!$ok} {
+            error "hold: no place for the pin $name"
+        }
         set buffer hold_eco_$added
+        lappend targets [list $buffer $x $y]
         insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name $buffer -net_name ${buffer}_net
@@ -270,6 +276,16 @@ foreach inst $held {
 }
 check_placement
 global_connect
+
+# Each delay buffer must stand beside its endpoint
+foreach entry $targets {
+    lassign $entry buffer_name tx ty
+    lassign [[$block findInst $buffer_name] getLocation] bx by
+    set distance [ord::dbu_to_microns [expr {abs($bx - $tx) + abs($by - $ty)}]]
+    if {$distance > 10.0} {
+        error [format "hold: %s stands %.1f um from its endpoint" $buffer_name $distance]
+    }
+}
 
 # Take up the wires of the nets whose pins changed, and of the nets that sign-off's rule check
 # marked and the router passed, and route them again

@@ -1527,3 +1527,36 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 0
      - 120,989 (die)
      - condor_ftu_route.rst
+   * - slice-signoff-12
+     - slice
+     - 76f25e6, 8fbce49
+     - whole sign-off of slice-final-9, recorded: SIGNOFF FAIL, 27 pass; clocks pass (port skew mended); slack fails on one hold path, cfg_wdata[2] to u_slice_regs.access_data[2]_reg at FF, 0.05 ps short (+8.5 ps in the hold stage's timing)
+     - +10.2 (SS)
+     - -
+     - -0.05 (FF)
+     - -
+     - 0 rule markers
+     - 23,812 (die)
+     - flow_slice_route.rst
+   * - slice-hold-3
+     - slice
+     - 76f25e6, bddf171
+     - hold stage on slice-vt-4 with 20 ps of margin on paths from input ports: the port clock mend as in slice-hold-2, 13 delay buffers, 0 markers; finished as slice-final-10, the frozen slice (46,490 instances without fill and taps, 49,651 cells in all)
+     - +10.2
+     - 0.0
+     - +5.0 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - flow_slice_route.rst
+   * - top-signoff-10
+     - top
+     - 160d911, b7f110a
+     - whole sign-off of top-final-10 (slice-final-8's views and GDS), not recorded: SIGNOFF FAIL, 25 pass; lvs and macros fail only on their stale pending rows; levels on the slice's run; open: routing and drc, one M1 minimum-area piece on clknet_1_1_0_u_egress0.h0_clock at (127.197, 30.015) um; slack, clocks, electrical, IR, mutants, gatesim pass
+     - +11.8 (SS)
+     - -
+     - +5.2 (FF)
+     - -
+     - 1 rule marker, DRC 1 marker
+     - 120,989 (die)
+     - condor_ftu_route.rst
