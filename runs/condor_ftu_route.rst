@@ -810,3 +810,48 @@ shown) draws the port buffer rows over slice 0 from x = 6 to 16 um: the
 slice's edge at y = 379.62 um with its pins, the input buffers in the four
 rows above it, the M5 wires dropping straight into the pins, and only the VSS
 straps of M5 left over the pin span.
+
+Threshold swap, hold stage and sign-off on the slice built on the frozen pins, runs top-vt-3 to top-signoff-11
+--------------------------------------------------------------------------------------------------------------
+
+The threshold swap of top-eco-4 ran on slice-final-8's views (top-vt-3, commit
+b7f110a) and again, with the same result, on slice-final-9's:
+
+.. code-block:: text
+
+   vt: 4 cells to a slower flavour for hold
+   vt: 0 clock buffers of 0 SRAMs to SLVT; setup 12.3 ps, hold -6.6 ps at FF
+   vt: 59 SLVT cells of 32355 (0.2%)
+   5_5_vt: slow setup 12.3 tns 0.0 hold 7.2 hold_tns 0.0; fast setup 233.5 tns 0.0 hold -6.6 hold_tns -6.6; cells 35427, ...
+
+The swap took the scan-shift paths of top-eco-4 from -15.8 ps to +7.2 ps at
+SS, but left -6.6 ps at FF and -1.5 ps at TT on paths with no cell between
+two registers (review finding R47). The hold stage (top-hold-1) put a BUFx2
+beside each of the 11 endpoints under 5 ps and routed their 22 nets:
+
+.. code-block:: text
+
+   5_6_hold: 0 routing markers left
+   5_6_hold: 0 endpoints with negative hold slack after extraction
+   5_6_hold: slow setup 12.3 tns 0.0 hold 21.8 hold_tns 0.0; typical setup 154.0 tns 0.0 hold 12.5 hold_tns 0.0; fast setup 233.5 tns 0.0 hold 5.2 hold_tns 0.0; cells 35438, ...; 2078 s
+
+Finished as top-final-10 with slice-final-8's views and GDS, its whole
+sign-off run (top-signoff-10, ``--out build/signoff/condor_ftu_final10``, not
+recorded) passed setup (+11.8 ps at SS), hold (+5.2 ps at FF), clocks,
+electrical, IR, LVS against the slice on the frozen pins, the slice's LEF,
+mutants and gatesim. Its lvs and macros checks failed only on their pending
+rows, under which nothing failed any more, and levels on the slice's own run
+(slice-signoff-11). Routing and DRC kept one marker, an M1 piece under the
+minimum area on ``clknet_1_1_0_u_egress0.h0_clock`` at (127.197, 30.015) um,
+the net on which top-signoff-7 had found one at (127.197, 22.185) um and which
+the fix stage used to route again before it left the top's chain. The hold
+stage now takes that net up and routes it again at the top.
+
+With 20 ps of margin on paths from input ports (after slice-signoff-12), the
+stage's second run (top-hold-2) found 84 endpoints and put 81 buffers at the
+origin of the cell that each endpoint pin belongs to, which for a slice pin is
+the slice's lower-left corner: after routing, setup read -1439.6 ps on
+``mac0_tdata[210]`` into ``u_slice0/mac_tdata[210]``. The stage now places
+each buffer at its endpoint pin and stops when a buffer stands more than 10 um
+from it after legalization. top-hold-3 runs the corrected stage on
+slice-final-10's views.

@@ -326,3 +326,46 @@ that sign-off's clock slew reads the sinks' clock pins only. The input of SRAM
 0's clock buffer reads 93.9 ps at TT in the flow (see
 ``runs/flow_slice_route.rst``), which the project's clock check, run on every
 tree pin, will fail. That check has not been run on slice-final-7.
+
+Runs slice-signoff-11 to slice-signoff-13, the slice on the frozen pins
+-----------------------------------------------------------------------
+
+``signoff run signoff/flow_slice.toml --record -j 4`` on the slice built on
+the frozen pins (``runs/flow_slice_route.rst``), after each step of its hold
+stage. slice-signoff-11 (slice-final-8) failed the port skew of one register
+(R48), slice-signoff-12 (slice-final-9, the port register moved) one hold path
+from ``cfg_wdata[2]`` by 0.05 ps (R47), and slice-signoff-13 (slice-final-10,
+20 ps of hold margin on paths from input ports) is SIGNOFF PASS with 28 checks:
+
+.. code-block:: text
+
+   figures: ... synth_cells=37294 die_area_um2=23812 core_area_um2=22107 cell_area_um2=6284.6 wire_length_um=5.2341e+05 power_mw=45.664 period_ns=1 setup_slack_ns=0.010198 hold_slack_ns=0.003868 timed_endpoints=28554 ...
+   SIGNOFF PASS flow_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - slice-signoff-11 (slice-final-8)
+     - slice-signoff-13 (slice-final-10)
+   * - setup at SS, hold at FF
+     - +10.2 ps, +0.2 ps
+     - +10.2 ps, +3.9 ps
+   * - clock port skew at SS, clock slew at TT
+     - fails: 87.3 ps, ``fwd_tdata[66]_reg`` (63.1 ps at TT)
+     - 25.9 ps (``u_hdr_capture.room_reg``), 48.9 ps
+   * - slew and capacitance
+     - 0 pins over
+     - 0 pins over; worst 305.3 ps at SS, 19.8 fF
+   * - IR drop, power
+     - pass
+     - 0.46% on VDD, 0.48% on VSS; 45.66 mW
+   * - routing, DRC (258 rules), LVS, equiv, rtl, gatesim, coverage
+     - pass
+     - pass
+   * - mutants
+     - pass
+     - 96.7% (29 of 30), control 90% (18 of 20)
+
+The record check is not applicable, since ``--record`` wrote the figures into
+``runs/signoff.csv``. slice-final-10 is the frozen slice of the late change.

@@ -1560,3 +1560,14 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 1 rule marker, DRC 1 marker
      - 120,989 (die)
      - condor_ftu_route.rst
+   * - slice-signoff-13
+     - slice
+     - 76f25e6, bddf171
+     - whole sign-off of slice-final-10, recorded: SIGNOFF PASS, 28 checks (port skew 25.9 ps, clock slew 48.9 ps at TT, IR 0.46%/0.48%, DRC, LVS, mutants 96.7%)
+     - +10.2 (SS)
+     - -
+     - +3.9 (FF)
+     - -
+     - 0 rule markers
+     - 23,812 (die)
+     - flow_slice_signoff.rst

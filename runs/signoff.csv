@@ -18,19 +18,19 @@ condor_ftu,wire_length_um,321694
 flow_slice,bench_cycles,8738
 flow_slice,bench_lookup_mpps,333.3
 flow_slice,bench_verdict_latency_cycles,8
-flow_slice,cell_area_um2,6284.48
+flow_slice,cell_area_um2,6284.62
 flow_slice,core_area_um2,22106.5
 flow_slice,die_area_um2,23812.3
 flow_slice,excepted_endpoints,4
 flow_slice,exceptions,4
-flow_slice,hold_slack_ns,-5.3e-05
+flow_slice,hold_slack_ns,0.003868
 flow_slice,max_delays_ns,0.5
 flow_slice,period_ns,1
-flow_slice,power_mw,45.667
+flow_slice,power_mw,45.6635
 flow_slice,setup_slack_ns,0.010198
 flow_slice,synth_cells,37294
 flow_slice,timed_endpoints,28554
-flow_slice,wire_length_um,523412
+flow_slice,wire_length_um,523414
 flow_slice_eco,bench_cycles,8738
 flow_slice_eco,bench_lookup_mpps,333.3
 flow_slice_eco,bench_verdict_latency_cycles,8
