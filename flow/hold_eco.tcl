@@ -234,10 +234,15 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             error "hold: no place for the pin $name"
         }
         set buffer hold_eco_$added
-        lappend targets [list $buffer $x $y]
         insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name $buffer -net_name ${buffer}_net
+        # The buffer is the new driver of the endpoint's net; insert_buffer may add to its name
+        set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+        if {$driver eq ""} {
+            error "hold: no delay buffer drives $name"
+        }
+        lappend targets [list [$driver getName] $x $y]
         incr added
         incr inserted
     }
