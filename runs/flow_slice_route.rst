@@ -508,5 +508,10 @@ under the same clock source. In slice-hold-2 (from slice-vt-4 again):
    5_6_hold: slow setup 10.2 tns 0.0 hold 12.7 hold_tns 0.0; typical setup 120.4 ...; fast setup 163.5 tns 0.0 hold 5.0 hold_tns 0.0; cells 49649, ...; 2107 s
    6_final: slow setup 10.2 tns 0.0 hold 12.7 hold_tns 0.0; fast setup 163.5 tns 0.0 hold 5.0 hold_tns 0.0; cells 49649, cell area 6377 um2, macros 7174 um2, utilization 61.3%
 
-That layout, finished as slice-final-9, is the frozen slice of the late
-change: 46,490 instances without fill and taps.
+Finished as slice-final-9, that layout failed one hold path from an input
+port by 0.05 ps in sign-off (slice-signoff-12, R47). The stage then kept 20 ps
+of margin on paths from input ports (slice-hold-3, commit bddf171): 13 delay
+buffers, the same port clock move, 0 markers, setup +10.2 ps and hold
++5.0 ps at FF. Finished as slice-final-10, it is the frozen slice of the late
+change, with 46,492 instances without fill and taps, and sign-off passes it
+(slice-signoff-13, ``runs/flow_slice_signoff.rst``).

@@ -1497,7 +1497,7 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
    * - slice-hold-2
      - slice
      - 76f25e6, 8fbce49
-     - hold stage on slice-vt-4 with the port clock mend: fwd_tdata[66]_reg to a neighbour's leaf (worst port register 24.9 ps off the mean), 11 delay buffers, 24 nets routed again, 0 markers; finished as slice-final-9, the frozen slice (46,490 instances without fill and taps)
+     - hold stage on slice-vt-4 with the port clock mend: fwd_tdata[66]_reg to a neighbour's leaf (worst port register 24.9 ps off the mean), 11 delay buffers, 24 nets routed again, 0 markers; finished as slice-final-9
      - +10.2
      - 0.0
      - +5.0 (FF)
@@ -1541,7 +1541,7 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
    * - slice-hold-3
      - slice
      - 76f25e6, bddf171
-     - hold stage on slice-vt-4 with 20 ps of margin on paths from input ports: the port clock mend as in slice-hold-2, 13 delay buffers, 0 markers; finished as slice-final-10, the frozen slice (46,490 instances without fill and taps, 49,651 cells in all)
+     - hold stage on slice-vt-4 with 20 ps of margin on paths from input ports: the port clock mend as in slice-hold-2, 13 delay buffers, 0 markers; finished as slice-final-10, the frozen slice (46,492 instances without fill and taps, 49,651 cells in all)
      - +10.2
      - 0.0
      - +5.0 (FF)
@@ -1571,3 +1571,14 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 0 rule markers
      - 23,812 (die)
      - flow_slice_signoff.rst
+   * - slice-ptp-eco-4
+     - slice (PTP ECO)
+     - 76f25e6 with eco/ptp.patch, 8c3975d
+     - PTP ECO on slice-final-10 with the UDP match registered at E2 (R46): 59 gates and 1 register, 70 cells added, 29 removed, 2 spares used, 101 of 46,492 instances changed (0.217%), 179 nets routed again, 0 markers
+     - +9.7
+     - 0.0
+     - +5.0 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - flow_slice_route.rst

@@ -14,7 +14,7 @@ start = "build/flow/flow_slice/6_final.odb"
 keep = ["pins", "pin_order", "outline"]
 reason = "the late change keeps the slice's outline, pins and macros; it adds and removes cells, so placement is not kept"
 
-# Under 1% of the frozen slice's 46,490 instances (fill and taps left out) change or move; the SRAMs are fixed in place
+# Under 1% of the frozen slice's 46,492 instances (slice-final-10, fill and taps left out) change or move; the SRAMs are fixed in place
 [[goal]]
 figure = "cells_added"
 max = 464
