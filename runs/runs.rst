@@ -1582,3 +1582,25 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 0
      - 23,812 (die)
      - flow_slice_route.rst
+   * - top-hold-2
+     - top
+     - 160d911, 00423a9
+     - hold stage with 20 ps of margin from input ports on top-vt-3, slice-final-9's views: 81 delay buffers put at the slice origins (the endpoint cell's place), 163 nets routed; stopped after the route: setup -1439.6 ps on mac0_tdata[210] into u_slice0; discarded
+     - -1,439.6
+     - -22,233.1
+     - +5.2 (FF)
+     - -
+     - 0
+     - 120,989 (die)
+     - condor_ftu_route.rst
+   * - top-hold-3
+     - top
+     - 160d911, 5672e5e
+     - hold stage on top-vt-3 with slice-final-10's views, buffers at their endpoint pins: 81 delay buffers within 10 um of their pins, 163 nets and the marked clock net routed again, 0 markers; finished as top-final-11 (35,507 cells)
+     - +12.3
+     - 0.0
+     - +5.2 (FF)
+     - -
+     - 0
+     - 120,989 (die)
+     - condor_ftu_route.rst
