@@ -705,8 +705,8 @@ the frozen places from ``constraints/flow_slice_pins.tcl``, written by
 ``flow/freeze_pins.tcl`` from slice-final-6; the slice has not been built with
 it yet.
 
-Top on the rebuilt slice with the port rows cleared, runs strip-14 to top-final-10
----------------------------------------------------------------------------------
+Top on the rebuilt slice with the port rows cleared, runs strip-14 to top-eco-4
+--------------------------------------------------------------------------------
 
 The slice was built once more from its synthesis (slice-final-8), now with the
 frozen pins, and the top from its floorplan on that slice's placed abstract,
@@ -855,3 +855,57 @@ the slice's lower-left corner: after routing, setup read -1439.6 ps on
 each buffer at its endpoint pin and stops when a buffer stands more than 10 um
 from it after legalization. top-hold-3 runs the corrected stage on
 slice-final-10's views.
+
+top-hold-3 ran the corrected stage on slice-final-10's views:
+
+.. code-block:: text
+
+   hold: 292 port registers on clk, mean clock arrival 710.7 ps at SS, worst 12.6 ps off it, 0 over 35 ps
+   hold: 81 delay buffers added, 0 endpoints left with negative hold slack before routing
+   hold: 163 nets to route again
+   5_6_hold: 0 routing markers left
+   5_6_hold: 0 endpoints with negative hold slack after extraction
+   5_6_hold: slow setup 12.3 tns 0.0 hold 21.8 hold_tns 0.0; typical setup 154.0 tns 0.0 hold 12.5 hold_tns 0.0; fast setup 233.5 tns 0.0 hold 5.2 hold_tns 0.0; cells 35508, ...
+   6_final: slow setup 12.3 tns 0.0 hold 21.8 hold_tns 0.0; fast setup 233.5 tns 0.0 hold 5.2 hold_tns 0.0; cells 35507, cell area 4230 um2, macros 99743 um2, utilization 88.1%; 250 s
+
+Finished as top-final-11 with slice-final-10's views and GDS (the threshold
+swap of top-vt-3 was kept: slice-final-10 differs from slice-final-9 only by
+two delay buffers inside the slice on ``cfg_wdata`` paths), its whole sign-off
+run, top-signoff-11 (``signoff run signoff/condor_ftu.toml --record -j 8``):
+
+.. code-block:: text
+
+   figures: ... synth_cells=23874 die_area_um2=1.2099e+05 core_area_um2=1.1799e+05 cell_area_um2=4140.2 wire_length_um=3.1942e+05 power_mw=305.16 period_ns=1 setup_slack_ns=0.010992 hold_slack_ns=0.005223 ...
+   SIGNOFF FAIL condor_ftu (not signed off): 25 passed; failed: macros, lvs; open: routing, drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-signoff-11 (top-final-11)
+   * - setup at SS, hold at FF
+     - +11.0 ps (``emu_tready`` to the skid gate's enable), +5.2 ps
+   * - clock port skew at SS, clock slew at TT
+     - 12.8 ps on clk (302 port registers), 2.4 ps on hclk; 23.3 ps
+   * - slew and capacitance
+     - 0 pins over; worst 315 ps at SS
+   * - IR drop, power
+     - 1.40% on VDD, 1.85% on VSS; 305.2 mW
+   * - LVS, macros
+     - pass on their items (0 shorts, 0 opens, 0 LEF differences against the
+       slice on the frozen pins); fail only on the pending rows
+       ``condor_ftu:lvs:*`` and ``condor_ftu:macros:lef/flow_slice``, under
+       which nothing failed any more (removed since)
+   * - routing, DRC
+     - open: the M1 piece under the minimum area on
+       ``clknet_1_1_0_u_egress0.h0_clock`` at (127.197, 30.015) um; routing
+       the net again in top-hold-3 laid the same piece
+   * - equiv, rtl, gatesim, structure, crossings, coverage, mutants, levels
+     - pass (mutants 100%, control 90%); levels reads slice-signoff-13 (PASS)
+
+Flat timing on the same pair (``runs/checks/flat_timing.txt``) misses: setup
+-8.7 ps at SS on four MAC ``tvalid`` and ``tlast`` input paths, whose 400 ps of
+external delay, the top's input buffer and the slice's together exceed what the
+slice's budget gives the pin, and hold -2.6 ps at FF on
+``u_slice2/fwd_tdata[66]_reg`` into egress 2's store, 50 ps of SRAM hold, which
+the top timed at +5.2 ps on the slice's view.

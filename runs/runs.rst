@@ -1604,3 +1604,14 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 0
      - 120,989 (die)
      - condor_ftu_route.rst
+   * - top-signoff-11
+     - top
+     - 160d911, 5672e5e
+     - whole sign-off of top-final-11 (slice-final-10's views and GDS), recorded: SIGNOFF FAIL, 25 pass; lvs and macros fail only on their stale pending rows (removed since); open: routing and drc, the M1 minimum-area piece at (127.197, 30.015) um; slack, clocks, electrical, IR 1.40%/1.85%, levels pass
+     - +11.0 (SS)
+     - -
+     - +5.2 (FF)
+     - -
+     - 1 rule marker, DRC 1 marker
+     - 120,989 (die)
+     - condor_ftu_route.rst

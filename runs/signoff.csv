@@ -2,19 +2,19 @@ name,figure,value
 condor_ftu,bench_cycles,9456
 condor_ftu,bench_lookup_mpps,333.3
 condor_ftu,bench_verdict_latency_cycles,10
-condor_ftu,cell_area_um2,4086.64
-condor_ftu,core_area_um2,117905
-condor_ftu,die_area_um2,120904
+condor_ftu,cell_area_um2,4140.24
+condor_ftu,core_area_um2,117989
+condor_ftu,die_area_um2,120989
 condor_ftu,excepted_endpoints,364
 condor_ftu,exceptions,8
-condor_ftu,hold_slack_ns,0.005473
+condor_ftu,hold_slack_ns,0.005223
 condor_ftu,max_delays_ns,1
 condor_ftu,period_ns,1
-condor_ftu,power_mw,304.795
-condor_ftu,setup_slack_ns,0.005138
-condor_ftu,synth_cells,23840
+condor_ftu,power_mw,305.16
+condor_ftu,setup_slack_ns,0.010992
+condor_ftu,synth_cells,23874
 condor_ftu,timed_endpoints,24570
-condor_ftu,wire_length_um,321694
+condor_ftu,wire_length_um,319418
 flow_slice,bench_cycles,8738
 flow_slice,bench_lookup_mpps,333.3
 flow_slice,bench_verdict_latency_cycles,8
