@@ -1615,3 +1615,14 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 1 rule marker, DRC 1 marker
      - 120,989 (die)
      - condor_ftu_route.rst
+   * - slice-fix-eco-2
+     - slice (PTP ECO)
+     - 76f25e6 with eco/ptp.patch, 5672e5e
+     - fix stage and threshold swap on slice-ptp-eco-4: 5 slew pins on 3 nets mended by 3 larger drivers, 14 nets routed again, 0 markers; the swap changed no cell; the hold stage, finish and views were still running at the stop
+     - +9.7
+     - 0.0
+     - +5.0 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - flow_slice_route.rst

@@ -7,75 +7,71 @@ hardened `flow_slice` partitions, one per port, stand under the `condor_ftu` top
 AHB-Lite registers, a consumption meter, the egress stores and the merge onto one 256-bit stream.
 The design is built in ASAP7 at 1.0 GHz.
 
-![condor_ftu floorplan](runs/pictures/condor_ftu_floorplan.png)
+![condor_ftu final layout](runs/pictures/condor_ftu_final_11.png)
 
-The routed top (run top-final-6) with its placement density: four 73 x 326 um slices in a row under
-the north edge, 6.48 um channels, and the strip under them with the sixteen egress stores along its
-south edge, the routing band above them and the PLL keep-out at the south-east corner. The strip and
-the slice are drawn larger in [runs/condor_ftu_route.rst](runs/condor_ftu_route.rst) and
-[runs/flow_slice_route.rst](runs/flow_slice_route.rst); the rebuilt slice of this state is
-`runs/pictures/flow_slice_final_7.png`.
+The finished top (run top-final-11, `make pictures CHECKPOINT=6_final.odb`) with its placement
+density: four 73 x 326 um slices in a row under the north edge, 6.48 um channels, and the strip
+under them with the sixteen egress stores along its south edge, the routing band above them and the
+PLL keep-out at the south-east corner. The slice alone is `runs/pictures/flow_slice_final_10.png`;
+the strip and the port buffer rows are drawn larger in [runs/condor_ftu_route.rst](runs/condor_ftu_route.rst).
 
-The design is not signed off. The slice passes its own whole sign-off run (slice-signoff-10,
-SIGNOFF PASS with 28 checks), but that build had moved its pins, so it does not fit the top. The
-rebuilt top's last sign-off run, top-signoff-9, is SIGNOFF FAIL for the same pins (LVS and macro
-views) and for 69 router markers in its port buffer rows. Both levels are being built once more:
-the slice on the frozen pins (slice-eco-10: repaired and routed again with 0 markers) and the top with its port rows'
-VDD straps cleared off the slices' north pins (top-eco-4: repaired and routed again with 0
-markers); neither has reached its finish or a sign-off run yet. Those runs (slice-route-3, slice-eco-10, strip-14,
-top-route-8, top-eco-4) come from the flow of commits 4987a12 to 9520af3 on the same RTL. What still fails stands in `signoff/pending`
-and under Open below.
+The slice is signed off: its whole sign-off run on the frozen pins, slice-signoff-13, is SIGNOFF
+PASS with 28 checks. The top is not signed off: its run on that slice, top-signoff-11, passes 25
+checks, among them timing, clocks, IR, LVS and the slice's views, but keeps one M1 minimum-area
+piece open in routing and DRC, and failed lvs and macros only on two pending rows left over from the
+earlier pins (removed since), so its verdict is SIGNOFF FAIL. Flat timing across both levels still
+misses by 8.7 ps (setup) and 2.6 ps (hold). The late change (PTP) was laid onto the frozen slice by
+its ECO stage (slice-ptp-eco-4: 0.217% of the instances, setup +9.7 ps, 0 markers), but its own
+sign-off run and the top with it have not run. Release 1.0 has not been made. What still fails
+stands in `signoff/pending` and under Open below.
 
 ## Targets and measured figures
 
-Figures from the RTL of commits 76f25e6 (slice) and 160d911 (top). The slice and the top were built
-again from synthesis with the flow of commits 91a0ce6 to 07fcd2d (slice) and 91a0ce6 to 352055f
-(top); the late change's figures are still those of the slice before (flow 3e917ca and 64ae37d). The
-run names are rows of [runs/runs.rst](runs/runs.rst). Timing is at the slow corner (SS, 0.63 V,
-100 C) for setup and the fast corner (FF) for hold, with 5% OCV and 30 ps of setup uncertainty.
-Sign-off figures are from `signoff` 1.6d. Each level finishes from its routed-layout repair
-(`flow/eco_timing.tcl`: repair on the global router's guides, at the top also slew and clock-slew
-mending on the routing stage's extraction, then the whole level routed again), the slice from a fix
-stage on the repair's extraction (`flow/fix_stage.tcl`: gates sized up where setup fails, slew and
-clock-slew misses mended, only those nets routed again), and both from a threshold swap on the
-extraction (`flow/vt_stage.tcl`: cells on paths under the margin take the SLVT flavour of their own
-cell, so no wire moves).
+Figures come from commits up to 997bbf6, on the RTL of commits 76f25e6 (slice) and 160d911
+(top). The layouts were built from synthesis with the flow of commits 4987a12 to bddf171 (slice,
+slice-final-10) and 4987a12 to 5672e5e (top, top-final-11); run names are rows of
+[runs/runs.rst](runs/runs.rst). Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the
+fast corner (FF) for hold, with 5% OCV and 30 ps of setup uncertainty. Sign-off figures are from
+`signoff` 1.6d. Each level finishes from its routed-layout repair (`flow/eco_timing.tcl`: repair on
+the global router's guides, at the top also slew and clock-slew mending on the routing stage's
+extraction, then the whole level routed again), the slice from a fix stage on the repair's
+extraction (`flow/fix_stage.tcl`), both from a threshold swap on the extraction
+(`flow/vt_stage.tcl`) and a hold stage (`flow/hold_eco.tcl`: a stray port register moved to a
+neighbour's clock leaf, delay buffers beside the hold endpoints that still fail, only their nets
+routed again).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookup rate per slice | at least 333 per us | 333.3 | slice-signoff-10, `condor_ftu_tb +test=workload` |
-| Header to first beat, no contention | at most 11 edges | 10 at the pins (8 to the slice's verdict) | `condor_ftu_tb +test=latency`, slice-signoff-10 |
-| Outlines | slice 54%, top 52%; die at most 121,000 um2, slice at most 23,900 um2 | slice 73.008 x 326.16 um (53.8%), die 315.792 x 383.13 um = 120,989 um2 (top 51.7%) | synth-10, slice-signoff-10 (goals pass) |
-| Channels between slices | at most 12 um | 6.48 um | top-place-9 |
-| Strip routing | strip check without overflow | 0 overflow; the rebuilt top's detailed route leaves 69 markers in the port buffer rows | strip-13, top-eco-3 |
-| Slice setup and hold, extracted | no negative slack | pass: setup +5.9 ps at SS, hold +0.3 ps at FF | slice-signoff-10 |
-| Slice slew and capacitance | Liberty's limits | pass: 0 pins over | slice-signoff-10 |
-| Slice clock | slew at most 60 ps at TT; port skew at most 50 ps | pass at the sinks: 47.8 ps at TT, port skew 26.9 ps; SRAM 0's clock buffer input reads 93.9 ps at TT in the flow | slice-signoff-10, slice-fix-4 |
-| Slice static IR drop | at most 1% (the slice's share of 3%) | 0.45%, 45.54 mW | slice-signoff-10 |
-| Slice DRC, LVS, routing | clean | pass | slice-signoff-10 |
-| Slice function and logic | sign-off checks pass | equiv, rtl, gatesim, structure, crossings pass | slice-signoff-10 |
-| Slice SLVT share | at most 28% | 1.2% (540 of 46,585 cells, flow's count) | slice-final-7 |
-| Slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-signoff-10 |
-| Slice pins | frozen with the floorplan | 679 of 687 pins moved (4.0 um at the median, up to 22.0 um): the pin placer placed them again for the new netlist | slice-final-7 against slice-final-6 |
-| Top placed slack at SS | within 50 ps of 1.0 ns | -3.8 ps on estimates | top-place-9 |
-| Top clock tree | balanced to the slices' insertion delay | top insertion 663 to 740 ps at SS, skew 77 ps | top-eco-3 |
-| Top clock slew and port skew | slew at most 60 ps at TT; port skew at most 50 ps | pass | top-signoff-9 |
-| Top function and logic | sign-off checks pass | equiv, rtl, gatesim, structure, crossings, mutants pass | top-signoff-9 |
-| Top routing | no overflow, no marker | 0 overflow; 69 router markers in the port buffer rows over the slices' north pins | top-eco-3, top-signoff-9 |
-| Top setup and hold, extracted | no negative slack | pass: +5.4 ps at SS, +0.8 ps at FF in the flow | top-signoff-9, top-final-9 |
-| Top slew | Liberty's 320 ps | pass: 0 pins over (65 in top-signoff-8) | top-signoff-9 |
-| Top static IR drop | at most 2% | pass: 1.44% on VDD, 1.85% on VSS (2.36% and 2.47% in top-signoff-8) | top-signoff-9 |
-| Top DRC, LVS | clean | LVS fails: 24 shorts and 540 opens at the rebuilt slice's moved pins; DRC 32 markers (M5 spacing and bends) at the same places as the router markers | top-signoff-9 |
-| Top macro views | the layout's LEF is the slice's | fails: 679 pin differences, the rebuilt slice's moved pins | top-signoff-9 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; fail: lvs and macros (the rebuilt slice's moved pins); open: routing and drc (the 69 markers) | top-signoff-9 |
-| Flat timing across both levels | no negative slack | not run on the rebuilt levels; setup -6.2 ps at SS on 2 MAC `tlast` input paths on top-final-7 with slice-final-6, hold passed | `runs/checks/flat_timing.txt` |
-| Scan flush, four-state reset check | pass | not run on the rebuilt levels; passed on top-final-7 with slice-final-6 | `runs/checks/` |
-| Own clock check | 60 ps at TT on every clock-tree pin | not run on the rebuilt levels; it will fail at the input of the slice's SRAM 0 clock buffer (93.9 ps in the flow) | slice-fix-4 |
+| Lookup rate per slice | at least 333 per us | 333.3 | slice-signoff-13, `condor_ftu_tb +test=workload` |
+| Header to first beat, no contention | at most 11 edges | 10 at the pins (8 to the slice's verdict) | `condor_ftu_tb +test=latency`, slice-signoff-13 |
+| Outlines | slice 54%, top 52%; die at most 121,000 um2, slice at most 23,900 um2 | slice 73.008 x 326.16 um (53.8%), die 315.792 x 383.13 um = 120,989 um2 (top 51.7%) | own utilization check on slice-final-10 and top-final-11 (PASS), goals pass |
+| Channels between slices | at most 12 um | 6.48 um | top-place-10 |
+| Strip routing | strip check without overflow | 0 overflow | strip-14 |
+| Slice pins | frozen with the floorplan | the frozen places of `constraints/flow_slice_pins.tcl`; the top's LVS and the slice LEF check pass against them | slice-final-10, top-signoff-10 |
+| Slice setup and hold, extracted | no negative slack | pass: setup +10.2 ps at SS, hold +3.9 ps at FF | slice-signoff-13 |
+| Slice slew and capacitance | Liberty's limits | pass: 0 pins over (worst 305.3 ps at SS) | slice-signoff-13 |
+| Slice clock | slew at most 60 ps at TT; port skew at most 50 ps | pass: 48.9 ps at TT at the sinks, port skew 25.9 ps at SS | slice-signoff-13 |
+| Slice static IR drop | at most 1% (the slice's share of 3%) | 0.46% on VDD, 0.48% on VSS, 45.66 mW | slice-signoff-13 |
+| Slice DRC, LVS, routing | clean | pass | slice-signoff-13 |
+| Slice function and logic | sign-off checks pass | equiv, rtl, gatesim, structure, crossings, coverage, mutants (96.7%) pass | slice-signoff-13 |
+| Slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-signoff-13 |
+| Top setup and hold, extracted | no negative slack | pass: setup +11.0 ps at SS, hold +5.2 ps at FF (outputs +136.8 ps and +110.0 ps) | top-signoff-11 |
+| Top slew and capacitance | Liberty's limits | pass: 0 pins over (worst 315 ps at SS) | top-signoff-11 |
+| Top clock slew and port skew | slew at most 60 ps at TT; port skew at most 50 ps | pass: 23.3 ps at TT at the sinks; port skew 12.8 ps at SS on clk, 2.4 ps on hclk | top-signoff-11 |
+| Top clock tree | balanced to the slices' insertion delay | insertion 662 to 785 ps at SS across the die (top 670 to 773 ps, slices 662 to 785 ps), skew 122.9 ps | own clock check on top-final-11 |
+| Top static IR drop | at most 2% | pass: 1.40% on VDD, 1.85% on VSS | top-signoff-11 |
+| Top LVS and macro views | clean; the layout's LEF is the slice's | pass on the frozen pins (0 shorts, 0 opens, 0 LEF differences); both checks failed in the run only on their pending rows, which no longer had anything to cover and are now removed | top-signoff-11 |
+| Top routing and DRC | no marker | 1 M1 minimum-area piece on `clknet_1_1_0_u_egress0.h0_clock` at (127.197, 30.015) um, in routing and DRC alike (open, pending); 0 router markers in the flow | top-signoff-11, top-hold-3 |
+| Top function and logic | sign-off checks pass | equiv, rtl, gatesim, structure, crossings, coverage, mutants (100%) and levels pass | top-signoff-11 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; lvs and macros on their stale pending rows (removed since); open: routing and drc (the M1 piece) | top-signoff-11 |
+| SLVT share | at most 28% at each level | slice 1.60% (742 of 46,487), top 0.18% (59 of 32,435) | own SLVT check on slice-final-10 and top-final-11 (PASS) |
+| Scan flush, four-state reset check | pass | slice: PASS (4 chains of 1,643 flops), reset check PASS; top: PASS (5 chains, 30,930 flops through the slices), reset check PASS | `runs/checks/` |
+| Flat timing across both levels | no negative slack | fails: setup -8.7 ps at SS on 4 endpoints, the MAC `tvalid` and `tlast` inputs into the slices; hold -2.6 ps at FF on 1 endpoint, `u_slice2/fwd_tdata[66]_reg` into egress 2's store; the shift mode passes setup | own check on the flow's netlists and SPEF of top-final-11 and slice-final-10, `runs/checks/flat_timing.txt` |
+| Own clock check | 60 ps at TT on every clock-tree pin | pass: 55.2 ps at TT over 38,058 tree pins of both levels; insertion 662 to 785 ps at SS across the die, skew 122.9 ps | own check on top-final-11 and slice-final-10, `runs/checks/clock_tree.txt` |
 | PLL keep-out | 45 x 35 um, no cells or signal routing | obstructions on M1 to M7 from the floorplan; checked on top-place-8, not on the rebuild | top-place-8 |
-| SLVT share | at most 28% at each level | 1.2% in the slice, 0.3% at the top (flow's counts; the project's check was not run on the rebuild) | slice-final-7, top-final-9 |
-| Slice size | 24,000 cells planned, NUM_CLASSES 8 to 32 | 37,299 cells at NUM_CLASSES 8 | synth-10 |
-| Top size (own logic) | 18,000 cells planned | 23,894 cells | synth-10 |
-| PTP ECO | under 1% of the slice's instances; frozen outline, pins and macros | on slice-final-6, not yet on the rebuilt slice: 132 cells added, 27 removed, 129 resized, 2 moved of 46,444; 12 bench runs pass; setup -69.5 ps at SS, 22 slew pins; SIGNOFF OPEN. A trial of the new fix stage on it read +5.1 ps before routing | slice-ptp-eco-3, slice-eco-signoff-2 |
+| Slice size | 24,000 cells planned, NUM_CLASSES 8 to 32 | 37,294 cells at NUM_CLASSES 8 | slice-signoff-13 |
+| Top size (own logic) | 18,000 cells planned | 23,874 cells | top-signoff-10 |
+| PTP ECO | under 1% of the slice's instances; frozen outline, pins and macros | 70 cells added, 29 removed, 0 resized or moved, 2 spares used: 101 of 46,492 instances (0.217%); setup +9.7 ps, hold +5.0 ps, 0 markers after the ECO stage; 12 bench runs in each bench pass; its sign-off run has not run | slice-ptp-eco-4 |
 
 ## RTL freeze
 
@@ -95,65 +91,66 @@ slice's outline as it was and made the top's strip one row taller:
 | Die | 315.792 x 383.13 um | 120,989 um2 |
 
 The late change (PTP messages as control traffic) is carried as a patch in `eco/` for an ECO on the
-frozen slice; its RTL and benches pass. Its layout stages ran on slice-final-6 and still miss setup
-(see Open).
+frozen slice, slice-final-10; its RTL and benches pass, and its ECO stage has run on that slice (see
+Open).
 
 ## State
 
 Closed:
 
 - RTL of both levels at full size (four slices, 36 SRAMs), frozen with two changes named above.
-  Specification, interface, review table (R1 to R45) and integration notes in `doc/`.
+  Specification, interface, review table (R1 to R48) and integration notes in `doc/`.
 - Reference model, vectors and both testbenches; every run passes on the RTL. Coverage and mutants
   pass at both levels, also in CI.
 - The floorplan derived from the strip's cut budget (doc/plan.rst, runs/condor_ftu_floorplan.rst),
-  with the strip check ending without overflow on the new grid (strip-13) and with the port rows cleared (strip-14).
-- The slice on its own: slice-signoff-10 is SIGNOFF PASS (setup +5.9 ps, hold +0.3 ps, no slew pin
-  over, clock slew 47.8 ps at TT at the sinks, IR 0.45%, routing, DRC, LVS, equiv, rtl, gatesim,
-  coverage, mutants). The rtl check passes because synthesis keeps every flip-flop apart until it is
-  mapped (R43), and setup closes because the fix stage sizes gates up on the extraction.
-- The top's IR drop and slew: the grid of R42 reads 1.44% on VDD and 1.85% on VSS, and the mending
-  inside the routed-layout repair leaves no slew pin over the limit (top-signoff-9).
-- The slice's spare cells, the gap between stacked SRAMs, the late change as `eco/ptp.patch` and
-  `eco/ptp_tb.patch` with benches that fail on the frozen RTL and pass on the patched one (12 runs in
-  the slice's ECO bench, as the design check allows), the slice port budgets measured on the top's
-  placement, and `make handoff`.
+  with the strip check ending without overflow (strip-14) and the port rows' VDD straps cleared off
+  the slices' north pins (R44).
+- The slice on the frozen pins is signed off: slice-signoff-13 is SIGNOFF PASS with 28 checks on
+  slice-final-10 (setup +10.2 ps, hold +3.9 ps, port skew 25.9 ps, clock slew 48.9 ps at TT, IR
+  0.46% and 0.48%, routing, DRC, LVS, equiv, rtl, gatesim, coverage, mutants). Its hold stage moved
+  one stray port register's clock (R48) and mended the hold paths that the threshold swap could not
+  (R47). The project's own scan flush and four-state reset check pass on it.
+- The top on that slice (top-final-11): setup +12.3 ps at SS and hold +5.2 ps at FF in the flow,
+  0 router markers after its hold stage; in its sign-off run (top-signoff-11) timing, clocks, slew, IR
+  (1.40% and 1.85%), LVS on the frozen pins, the slice's LEF, equiv, rtl, gatesim, mutants and levels pass.
+- Own checks on slice-final-10 and top-final-11: utilization (53.8% and 51.7% against 54% and 52%),
+  SLVT share (1.60% and 0.18%), clock check (55.2 ps at TT on every tree pin of both levels), scan flush and four-state reset check of both levels.
+- The late change: `eco/ptp.patch` now registers the UDP port match at E2 (R46), and its ECO on the
+  frozen slice changes 101 of 46,492 instances (0.217%) with setup +9.7 ps and 0 markers
+  (slice-ptp-eco-4); `eco/ptp_tb.patch` with benches that fail on the frozen RTL and pass on the
+  patched one (12 runs in each bench).
+- The slice's spare cells, the gap between stacked SRAMs, the slice port budgets measured on the
+  top's placement, and `make handoff`.
 
 Open:
 
-- Slice pins: the slice built in slice-final-7 put 679 of its 687 pins elsewhere (4.0 um at the
-  median, up to 22.0 um), because its floorplan placed them again for the new netlist, so with its
-  views the top's LVS found 24 shorts and 540 opens at the slice pins and its macros check 679 LEF
-  differences (top-signoff-9). The floorplan now takes the frozen pin places from
-  `constraints/flow_slice_pins.tcl` (generated from slice-final-6 by `make freeze-pins`), and the
-  stages that write the slice's layout or abstract clip the pins to the outline (R45: `place_pin`
-  had put 159 north pins 1 nm over it, and the top's global route stopped on pin access). The slice
-  built so routed with 0 markers (slice-route-3, setup -125.0 ps) and came out of its routed-layout
-  repair with 0 markers and -87.1 ps (slice-eco-10); its fix stage, threshold swap, finish and views
-  have not finished, and no sign-off run has read it.
-- top-signoff-9 ran from a second checkout of commit 352055f outside the project folder, so its lock
-  check was not applicable there; `signoff lock` in the project reads LOCK PASS.
-- Top routing: the 69 router markers of top-eco-3 lay in the port buffer rows, where the band's VDD
-  straps of M5 came down to 0.156 um above the slices' north pins (R44). The grid stage now clears
-  those straps off each slice's pin span; the top built so on the new slice's abstract left 10
-  markers after its routing stage, none in the port rows (top-route-8), and none at all after its
-  routed-layout repair (top-eco-4: setup -8.6 ps at SS, hold -14.5 ps at FF on scan-shift paths out
-  of the egress head registers, before the threshold swap). Its threshold swap and finish wait for
-  the slice's final views, and no sign-off run has read it.
+- The top is not signed off: top-signoff-11 is SIGNOFF FAIL. One M1 piece under the minimum area on
+  `clknet_1_1_0_u_egress0.h0_clock` at (127.197, 30.015) um stands in routing and DRC (pending);
+  routing the net again in the hold stage laid the same piece, and its cause is not found yet. Its
+  lvs and macros checks failed only on pending rows left from the earlier pins, now removed; no run
+  has yet read the cleaned pending list.
+- Flat timing across both levels (own check on the flow's netlists and SPEF of top-final-11 and
+  slice-final-10) misses: setup -8.7 ps at SS on 4 endpoints, the MAC `tvalid` and `tlast` inputs
+  (400 ps of external delay) through the top's input buffer and the slice's into
+  `u_hdr_capture`; hold -2.6 ps at FF on one endpoint, `u_slice2/fwd_tdata[66]_reg` into egress 2's
+  store (50 ps of SRAM hold), the register whose clock the slice's hold stage moved 77 ps earlier.
+  Each level passes alone; the top timed that path on the slice's view. Not yet fixed: the MAC
+  inputs need their top-level buffers placed at the slice pins or a budget that counts them, and the
+  top's hold stage a margin on paths launched inside a slice, as it keeps on paths from ports.
+- The late change on the frozen slice-final-10 reached its fix stage and threshold swap
+  (slice-fix-eco-2: +9.7 ps, 0 markers, 3 drivers sized, no cell swapped); its hold stage, finish
+  and views were still running at this state's stop. Its own sign-off run
+  (`signoff/flow_slice_eco.toml`, goals 464 of 46,492 instances), the top with the ECO'd slice and
+  its sign-off run (`signoff/condor_ftu_eco.toml`), and flat timing on them have not run.
+- The hand-off folders (`make handoff`) were not built from the final layouts.
+- Release 1.0 has not been made. A run of `make signoff` from a clean checkout began in this state
+  (at commit b82eb1f, brought to b7f110a with git) and reached the slice's global route and the
+  top's detailed route; its slice routing was stopped twice by the machine running out of memory
+  beside the other runs, and the run was stopped. `signoff run --release` has not been run.
 - The project's own floorplan check of the top (`make check-floorplan-top`) fails two items: port
   3's west pair of stores stands under slice 2, west of the PLL keep-out, as R30 decided, and the
   check wants every store within 6 um of its own slice.
-- The project's own checks (flat timing, clock check, scan flush, reset check, SLVT share,
-  utilization) were not run on the rebuilt levels. The clock check will fail at the input of the
-  slice's SRAM 0 clock buffer (93.9 ps at TT), where the clock mending put a repeater halfway to the
-  nearer of two loads; `flow/mend.tcl` now moves only the farther one, but the slice has not been
-  built with it. Flat timing read -6.2 ps at SS on two MAC `tlast` input paths on the levels before.
-- The PTP ECO was run on slice-final-6 only (setup -69.5 ps, 22 slew pins, slice-eco-signoff-2); the
-  fix stage's new sizing on the extraction read +5.1 ps on it before routing, in a trial that was
-  stopped before it routed. It has to run again on the rebuilt slice, and the top with it.
-- The hand-off folders (`make handoff`) were not built from the rebuilt layouts, and release 1.0
-  (`make signoff` from a clean checkout, `signoff run --release` on each level) has not been run.
-- Placement regions for each port's egress logic (R30), and the slice's size (37,299 cells against
+- Placement regions for each port's egress logic (R30), and the slice's size (37,294 cells against
   the planned 24,000, runs/first_synthesis.rst).
 - Note that the locked limits charge each egress store Liberty's 5.52 mW plus 1.5 mW, where the
   requirements take 1.5 mW per 128x64 macro for the IR budget; the top meets 2% with it.
