@@ -121,6 +121,14 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
 puts "flow: [llength $gates] core clock gates taken off clk, group, gated and hclk trees built"
 puts "flow: [mend_stray_sinks 40 [$db findMaster BUFx4_ASAP7_75t_L]] clock pins over 40 um from their leaf buffer fed apart"
 
+# Remove the leaf buffers that the mend left without a load
+# Where every pin of a leaf lay far from its buffer, the mend fed them all apart and the empty buffer
+# stayed on its feed net. The finish's tidy removed it only after routing, and the feed's wire then ended
+# in a via stack on an M1 piece under the minimum area (clkbuf_2_3__f_u_egress0.h0_clock, at
+# (127.197, 30.015) um in top-signoff-11). The slice's tree had none (its finish removed 0 cells).
+source flow/tidy.tcl
+puts "flow: [remove_dangling_drivers] buffers without a load removed after the mend"
+
 # Buffer both clock pins inside the core, the core clock's in the first row above the stores
 set core [$block getCoreArea]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]

@@ -23,6 +23,7 @@ report_corners 5_6_before
 # after routing. An endpoint takes a buffer only while its setup keeps 100 ps.
 set margin 5.0
 set port_margin 20.0
+set slice_margin 15.0
 set setup_keep 100.0
 set delay_cell BUFx2_ASAP7_75t_R
 set max_rounds 6
@@ -35,6 +36,10 @@ if {[$db findMaster $delay_cell] eq "NULL"} {
 proc net_pins {net} {
     set pins [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]
     return [lsort [concat $pins [lmap port [$net getBTerms] {$port getName}]]]
+}
+proc is_slice_pin {name} {
+    set pin [sta::sta_to_db_pin [get_pins $name]]
+    return [expr {$pin ne "NULL" && [[[$pin getInst] getMaster] getName] eq "flow_slice"}]
 }
 proc is_fill {inst} {
     return [regexp {^(FILLER|TAPCELL)} [[$inst getMaster] getName]]
@@ -57,19 +62,28 @@ foreach inst [$block getInsts] {
 # A path from an input port keeps a wider margin: sign-off read cfg_wdata[2] into
 # u_slice_regs.access_data[2]_reg 0.05 ps short of hold at FF, where this stage read +8.5 ps with
 # three corners loaded and +15.1 ps with the fast corner alone (slice-signoff-12).
-proc failing_endpoints {margin {port_margin ""}} {
+# At the top, a path launched inside a slice keeps a wider margin still: the slice's timing view
+# collapses its clock tree and register into one clock-to-output arc, and flat timing read
+# u_slice2/fwd_tdata[66]_reg into egress 2's store 2.6 ps short of hold at FF, where the top's sign-off
+# read the same path on the view at +5.2 ps (top-final-11).
+proc failing_endpoints {margin {port_margin ""} {slice_margin ""}} {
     if {$port_margin eq ""} {
         set port_margin $margin
+    }
+    if {$slice_margin eq ""} {
+        set slice_margin $margin
     }
     set worst {}
     foreach corner $::corners {
         foreach path [find_timing_paths -path_delay min -corner $corner -sort_by_slack -group_path_count 1000 \
-                -endpoint_path_count 1 -slack_max [expr {max($margin, $port_margin)}]] {
+                -endpoint_path_count 1 -slack_max [expr {max($margin, $port_margin, $slice_margin)}]] {
             set pin [get_property $path endpoint]
             set name [get_full_name $pin]
             set slack [get_property $path slack]
-            set from_port [llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]
-            if {$slack >= ($from_port ? $port_margin : $margin)} continue
+            set start [get_full_name [get_property $path startpoint]]
+            set from_port [llength [get_ports -quiet $start]]
+            set from_slice [expr {!$from_port && [is_slice_pin $start]}]
+            if {$slack >= ($from_port ? $port_margin : ($from_slice ? $slice_margin : $margin))} continue
             if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
                 dict set worst $name [list $slack $pin]
             }
@@ -79,6 +93,14 @@ proc failing_endpoints {margin {port_margin ""}} {
 }
 
 global_route -start_incremental
+
+# Remove buffers left without a load, whose input wire would end in a stub
+# The top's tree left clkbuf_2_3__f_u_egress0.h0_clock without a load (flow/cts_top.tcl now removes
+# such buffers). Removed only in the finish stage, after routing, it left its feed's wire ending in a via
+# stack on an M1 piece under the minimum area at (127.197, 30.015) um (top-signoff-7, -10 and -11). Here
+# the feed net's pins change, so that the feed is routed again below.
+source flow/tidy.tcl
+set removed [remove_dangling_drivers]
 
 # Hang port registers whose clock strays from the ports' mean on a neighbour's leaf
 # Sign-off bounds the clock skew over the registers at the ports to 50 ps. The slice's tree put
@@ -208,11 +230,46 @@ if {[llength $registers]} {
     }
 }
 
+# Give the top's drivers of slice inputs the drive that the slice's budgets assume
+# The slice is timed with a BUFx4 at each input (constraints/flow_slice.sdc). The top's port buffers
+# are BUFx2: mac0_tvalid's drove 6.2 fF of wire to the slice's pin with a 53 ps slew at SS, which made
+# the slice's own input buffer 51 ps slow, and flat timing read the path into
+# u_slice0/u_hdr_capture.frame_beats[7]_reg 8.7 ps short where the top read +34.9 ps on the view
+# (top-final-11): the view's setup arcs are scalars, blind to the input slew, and its arc for
+# mac_tvalid is 58.6 ps below what the slice's own timing of the same path gives. Each driver of a slice input pin under 100 ps of setup at the top that is weaker than BUFx4
+# becomes an LVT BUFx4f; only these cells are legalized and their nets routed again.
+set resized {}
+if {$level eq "condor_ftu"} {
+    set drive_slack 100.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "flow_slice"} continue
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal]} continue
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set driver [net_driver $net]
+            if {$driver eq "" || ![regexp {^BUFx(2|3)_ASAP7_75t_} [[$driver getMaster] getName]]} continue
+            if {[$driver getName] in $resized} continue
+            set slack [get_property [get_pins [$inst getName]/[[$term getMTerm] getName]] slack_max]
+            if {$slack eq "INF" || $slack >= $drive_slack} continue
+            set master [$db findMaster BUFx4f_ASAP7_75t_L]
+            if {$master eq "NULL"} {
+                error "hold: no master BUFx4f_ASAP7_75t_L"
+            }
+            puts [format "hold: %s (%s) drives %s/%s with %.1f ps of setup, becomes %s" [$driver getName] \
+                [[$driver getMaster] getName] [$inst getName] [[$term getMTerm] getName] $slack [$master getName]]
+            $driver swapMaster $master
+            lappend resized [$driver getName]
+        }
+    }
+    puts "hold: [llength $resized] drivers of slice inputs resized to BUFx4f"
+}
+
 set added 0
 set skipped {}
 set targets {}
 for {set round 1} {$round <= $max_rounds} {incr round} {
-    set failing [failing_endpoints $margin $port_margin]
+    set failing [failing_endpoints $margin $port_margin $slice_margin]
     if {![dict size $failing]} break
     set inserted 0
     dict for {name entry} $failing {
@@ -258,7 +315,7 @@ if {[info exists ::env(HOLD_DRY_RUN)]} {
 }
 
 # With nothing to mend the layout and its extraction pass on as they are
-if {!$added && !$moved && $level ne "condor_ftu"} {
+if {!$added && !$moved && !$removed && ![llength $resized] && $level ne "condor_ftu"} {
     write_db $out/5_6_hold.odb
     file copy -force $out/$from.spef $out/5_6_hold.spef
     puts "5_6_hold: no register moved and no delay buffer needed, $from passed on unchanged"
@@ -270,7 +327,7 @@ if {!$added && !$moved && $level ne "condor_ftu"} {
 # Legalize only the new cells
 set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells [$inst getName]] && [$inst getName] ni $resized} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -292,19 +349,16 @@ foreach entry $targets {
     }
 }
 
-# Take up the wires of the nets whose pins changed, and of the nets that sign-off's rule check
-# marked and the router passed, and route them again
-# top-signoff-10 found an M1 piece under the minimum area on this clock net at (127.197, 30.015) um,
-# as top-signoff-7 did at (127.197, 22.185) um.
+# Take up the wires of the nets whose pins changed or whose cells were resized, and route them again
 set changed {}
-foreach name [expr {$level eq "condor_ftu" ? {clknet_1_1_0_u_egress0.h0_clock} : {}}] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "hold: net $name is not in the layout"
-    }
-    dict set changed $name 1
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+foreach name $resized {
+    foreach term [[$block findInst $name] getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set changed [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
 foreach net [$block getNets] {

@@ -30,6 +30,7 @@ proc remove_dangling_drivers {} {
         }
     }
     puts "tidy: $removed buffers and tie cells without loads removed"
+    return $removed
 }
 
 # Give the scan-enable tree's nets names of their own

@@ -75,7 +75,7 @@ $(SLICE_BUILD)/5_5_vt.odb: $(SLICE_BUILD)/5_4_fix.odb flow/vt_stage.tcl flow/vt_
 
 # Hold on the swapped slice's extraction: delay buffers in front of the endpoints that still fail,
 # such as the scan input's path into the first register of chain 0 (flow/hold_eco.tcl)
-$(SLICE_BUILD)/5_6_hold.odb: $(SLICE_BUILD)/5_5_vt.odb flow/hold_eco.tcl $(BACKEND_COMMON)
+$(SLICE_BUILD)/5_6_hold.odb: $(SLICE_BUILD)/5_5_vt.odb flow/hold_eco.tcl flow/tidy.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/hold_eco.tcl,,$(SLICE_VT),slow typical fast)
 
 $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/$(SLICE_ROUTED_STAGE).odb flow/finish.tcl flow/tidy.tcl flow/clip_pins.tcl $(BACKEND_COMMON)
@@ -123,7 +123,7 @@ route-top: $(TOP_BUILD)/5_2_route.odb
 eco-top: $(TOP_BUILD)/5_3_eco.odb
 final-top backend-top: $(TOP_BUILD)/6_final.gds
 
-$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_4_place.odb flow/cts_top.tcl flow/clock_tree.tcl $(TOP_BACKEND_COMMON) $(SLICE_GRT_VIEWS)
+$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_4_place.odb flow/cts_top.tcl flow/clock_tree.tcl flow/tidy.tcl $(TOP_BACKEND_COMMON) $(SLICE_GRT_VIEWS)
 	$(call backend_stage,condor_ftu,flow/cts_top.tcl,$(SLICE_GRT_DIR))
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_1_cts.odb flow/global_route.tcl $(TOP_BACKEND_COMMON)
@@ -151,7 +151,7 @@ $(TOP_BUILD)/5_5_vt.odb: export VT_FROM := $(TOP_VT_FROM)
 
 # Hold on the swapped top's extraction: delay buffers in front of the endpoints that still fail,
 # such as scan-shift paths with no cell between two registers (flow/hold_eco.tcl)
-$(TOP_BUILD)/5_6_hold.odb: $(TOP_BUILD)/5_5_vt.odb flow/hold_eco.tcl $(SLICE_FINAL_VIEWS) $(TOP_BACKEND_COMMON)
+$(TOP_BUILD)/5_6_hold.odb: $(TOP_BUILD)/5_5_vt.odb flow/hold_eco.tcl flow/tidy.tcl $(SLICE_FINAL_VIEWS) $(TOP_BACKEND_COMMON)
 	$(call backend_stage,condor_ftu,flow/hold_eco.tcl,,$(SLICE_VT),slow typical fast)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/$(TOP_ROUTED_STAGE).odb flow/finish.tcl flow/tidy.tcl $(SLICE_FINAL_VIEWS) $(SLICE_VIEW_DIR)/flow_slice.gds $(TOP_BACKEND_COMMON)

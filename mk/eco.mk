@@ -145,7 +145,7 @@ $(ECO_LAYOUT_OUT)/5_5_vt.odb: $(ECO_LAYOUT_OUT)/5_4_fix.odb flow/vt_stage.tcl fl
 
 $(ECO_LAYOUT_OUT)/5_5_vt.odb: export VT_MARGIN_PS := 0
 
-$(ECO_LAYOUT_OUT)/5_6_hold.odb: $(ECO_LAYOUT_OUT)/5_5_vt.odb flow/hold_eco.tcl $(BACKEND_COMMON)
+$(ECO_LAYOUT_OUT)/5_6_hold.odb: $(ECO_LAYOUT_OUT)/5_5_vt.odb flow/hold_eco.tcl flow/tidy.tcl $(BACKEND_COMMON)
 	$(call eco_stage,flow/hold_eco.tcl,,slow typical fast)
 
 $(ECO_LAYOUT_OUT)/6_final.gds: $(ECO_LAYOUT_OUT)/5_6_hold.odb flow/finish.tcl flow/tidy.tcl flow/clip_pins.tcl $(BACKEND_COMMON)
@@ -193,7 +193,7 @@ $(ECO_TOP_OUT)/5_5_vt.odb: $(ECO_TOP_OUT)/$(TOP_VT_FROM).odb flow/vt_stage.tcl f
 
 $(ECO_TOP_OUT)/5_5_vt.odb: export VT_FROM := $(TOP_VT_FROM)
 
-$(ECO_TOP_OUT)/5_6_hold.odb: $(ECO_TOP_OUT)/5_5_vt.odb flow/hold_eco.tcl $(ECO_SLICE_VIEW_FILES) $(TOP_BACKEND_COMMON)
+$(ECO_TOP_OUT)/5_6_hold.odb: $(ECO_TOP_OUT)/5_5_vt.odb flow/hold_eco.tcl flow/tidy.tcl $(ECO_SLICE_VIEW_FILES) $(TOP_BACKEND_COMMON)
 	$(call eco_top_stage,flow/hold_eco.tcl)
 
 $(ECO_TOP_OUT)/6_final.gds: $(ECO_TOP_OUT)/5_6_hold.odb flow/finish.tcl flow/tidy.tcl $(ECO_SLICE_VIEW_FILES) $(TOP_BACKEND_COMMON)
