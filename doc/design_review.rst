@@ -7,7 +7,7 @@ failure, which the Condor-FTU Specification now fixes, and two (R10 and R19)
 were answered without a change. The last column names the testbench run or the
 layout run that shows the outcome. Rows R28 to R35 come from a review of the
 rebuilt floorplan (taller and narrower slices, the egress SRAMs along the
-strip's south edge under a continuous routing band). Rows R36 to R48 come
+strip's south edge under a continuous routing band). Rows R36 to R51 come
 from reading sign-off's reports and the layouts of the rebuilt levels.
 Testbench runs are named as they are started, and layout runs by their record
 in ``runs/``.
@@ -528,3 +528,44 @@ in ``runs/``.
        The register's data paths keep 722 ps of setup on D and 150 ps at
        its output, and the hold repair after the move times them.
      - the clocks check in the slice's sign-off run
+   * - R49
+     - One M1 piece under the minimum area stayed in the top's routing and
+       DRC through three sign-off runs (top-signoff-7, -10 and -11), on
+       ``clknet_1_1_0_u_egress0.h0_clock`` at (127.197, 30.015) um. The
+       tree's stray-sink mend had fed every pin of the leaf buffer
+       ``clkbuf_2_3__f_u_egress0.h0_clock`` apart and left the buffer without
+       a load; the finish stage's tidy removed it after routing, and its feed
+       net's wire kept the branch to the removed input, ending in a via stack
+       on M1. Routing the feed again in the hold stage laid the same branch,
+       since the buffer was still there then.
+     - moderate
+     - The top's tree stage removes buffers left without a load right after
+       the mend (``flow/cts_top.tcl``), and the hold stage removes any such
+       buffer before it routes, so that the feed net is routed again without
+       the branch. The slice's tree left none (its finish removed 0 cells).
+     - routing and DRC of the top's sign-off run on the hold stage's new run
+   * - R50
+     - Flat timing read the MAC ``tvalid`` and ``tlast`` paths into
+       ``u_hdr_capture.frame_beats`` 8.7 ps short at SS (top-final-11 with
+       slice-final-10), where the top read +34.9 ps on the slice's view. The
+       view's setup arcs are scalars, blind to the input slew, and its arc
+       for ``mac_tvalid`` is 58.6 ps below what the slice's own timing of the
+       same path gives. The top's port buffers are BUFx2 (53 ps slew at the
+       slice's pin, 51 ps through the slice's input buffer), while the
+       slice's budgets assume a BUFx4 at every input.
+     - serious
+     - The top's hold stage gives each driver of a slice input that keeps
+       under 100 ps of setup at the top and is weaker than BUFx4 an LVT
+       BUFx4f (8 drivers: the MAC ``tvalid`` and ``tlast`` inputs of the four
+       slices), legalizes only them and routes their nets again. Flat timing
+       of the result decides.
+     - flat timing (``make flat-timing``) on the top's new run
+   * - R51
+     - Flat timing read ``u_slice2/fwd_tdata[66]_reg`` into egress 2's lane 1
+       store 2.6 ps short of hold at FF, where the top read +5.2 ps on the
+       slice's view: the view folds the slice's tree and register into one
+       clock-to-output arc.
+     - moderate
+     - The top's hold stage keeps 15 ps of hold on paths launched in a slice,
+       against 5 ps elsewhere and 20 ps from an input port.
+     - flat timing (``make flat-timing``) on the top's new run

@@ -299,7 +299,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         if {$driver eq ""} {
             error "hold: no delay buffer drives $name"
         }
-        lappend targets [list [$driver getName] $x $y]
+        lappend targets [list [$driver getName] $x $y $name]
         incr added
         incr inserted
     }
@@ -340,13 +340,23 @@ check_placement
 global_connect
 
 # Each delay buffer must stand beside its endpoint
+# A pin on a macro lies inside the macro and its halo, so its buffer may stand up to 15 um away: the
+# legalizer put the buffer of u_egress2.g_lane[1].u_store.u_macro/wdata_in[2] 12.9 um from the pin,
+# in the first free site of the rows beside the store's west edge.
+set strays 0
 foreach entry $targets {
-    lassign $entry buffer_name tx ty
+    lassign $entry buffer_name tx ty endpoint
     lassign [[$block findInst $buffer_name] getLocation] bx by
     set distance [ord::dbu_to_microns [expr {abs($bx - $tx) + abs($by - $ty)}]]
-    if {$distance > 10.0} {
-        error [format "hold: %s stands %.1f um from its endpoint" $buffer_name $distance]
+    set limit [expr {[[[[sta::sta_to_db_pin [get_pins $endpoint]] getInst] getMaster] isBlock] ? 15.0 : 10.0}]
+    if {$distance > $limit} {
+        puts [format "hold: %s stands %.1f um from its endpoint %s at (%.3f, %.3f) um, over %.0f um" $buffer_name \
+            $distance $endpoint [ord::dbu_to_microns $tx] [ord::dbu_to_microns $ty] $limit]
+        incr strays
     }
+}
+if {$strays} {
+    error "hold: $strays delay buffers stand too far from their endpoints"
 }
 
 # Take up the wires of the nets whose pins changed or whose cells were resized, and route them again

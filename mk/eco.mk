@@ -167,13 +167,14 @@ ECO_TOP_OUT := $(ECO_TOP_LAYOUT)/build/flow/condor_ftu
 ECO_SLICE_VIEWS := $(ECO_LAYOUT_OUT)/views
 ECO_SLICE_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(ECO_SLICE_VIEWS)/flow_slice_$(corner).lib) $(ECO_SLICE_VIEWS)/flow_slice.gds
 
+# Run one stage of the top with the ECO'd slice; a second argument names the stage's corners
 define eco_top_stage
 	@mkdir -p $(ECO_TOP_OUT)/logs
 	@ln -sfn $(CURDIR)/flow $(ECO_TOP_LAYOUT)/flow
 	@ln -sfn $(CURDIR)/constraints $(ECO_TOP_LAYOUT)/constraints
 	@echo "eco: condor_ftu $(notdir $(basename $(1)))"
 	set -o pipefail; start=$$(date +%s); cd $(ECO_TOP_LAYOUT) && \
-	LEVEL=condor_ftu THREADS=$(ECO_THREADS) CORNERS="$(BACKEND_CORNERS)" ROUTED_STAGE=5_6_hold VT_LIST="$(SLICE_VT)" \
+	LEVEL=condor_ftu THREADS=$(ECO_THREADS) CORNERS="$(if $(2),$(2),$(BACKEND_CORNERS))" ROUTED_STAGE=5_6_hold VT_LIST="$(SLICE_VT)" \
 	SLICE_VIEWS=$(abspath $(ECO_SLICE_VIEWS)) QT_QPA_PLATFORM=offscreen openroad -exit -no_init -gui -threads $(ECO_THREADS) $(1) 2>&1 \
 	    | tee build/flow/condor_ftu/logs/$(notdir $(basename $(1))).log \
 	    | { grep -E '^(eco|flow|vt|macros|supplies|constraints|stream|Error|\[ERROR)|^[0-9]_[0-9a-z_]+:' || true; } \
@@ -194,7 +195,7 @@ $(ECO_TOP_OUT)/5_5_vt.odb: $(ECO_TOP_OUT)/$(TOP_VT_FROM).odb flow/vt_stage.tcl f
 $(ECO_TOP_OUT)/5_5_vt.odb: export VT_FROM := $(TOP_VT_FROM)
 
 $(ECO_TOP_OUT)/5_6_hold.odb: $(ECO_TOP_OUT)/5_5_vt.odb flow/hold_eco.tcl flow/tidy.tcl $(ECO_SLICE_VIEW_FILES) $(TOP_BACKEND_COMMON)
-	$(call eco_top_stage,flow/hold_eco.tcl)
+	$(call eco_top_stage,flow/hold_eco.tcl,slow typical fast)
 
 $(ECO_TOP_OUT)/6_final.gds: $(ECO_TOP_OUT)/5_6_hold.odb flow/finish.tcl flow/tidy.tcl $(ECO_SLICE_VIEW_FILES) $(TOP_BACKEND_COMMON)
 	$(call eco_top_stage,flow/finish.tcl)
