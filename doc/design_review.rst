@@ -555,11 +555,13 @@ in ``runs/``.
        slice's budgets assume a BUFx4 at every input.
      - serious
      - The top's hold stage gives each driver of a slice input that keeps
-       under 100 ps of setup at the top and is weaker than BUFx4 an LVT
-       BUFx4f (8 drivers: the MAC ``tvalid`` and ``tlast`` inputs of the four
-       slices), legalizes only them and routes their nets again. Flat timing
-       of the result decides.
-     - flat timing (``make flat-timing``) on the top's new run
+       under 60 ps of setup at the top (about the view's error) and is weaker
+       than BUFx4 an LVT BUFx4f (4 drivers, the MAC ``tvalid`` inputs of the
+       four slices), legalizes only them and routes their nets again. At
+       100 ps (top-hold-4) the ``tlast`` drivers were taken too, and flat
+       hold then missed by up to 3.6 ps on their paths at FF.
+     - flat timing (``make flat-timing``) on top-final-13: setup and hold
+       pass in both modes
    * - R51
      - Flat timing read ``u_slice2/fwd_tdata[66]_reg`` into egress 2's lane 1
        store 2.6 ps short of hold at FF, where the top read +5.2 ps on the

@@ -236,11 +236,15 @@ if {[llength $registers]} {
 # the slice's own input buffer 51 ps slow, and flat timing read the path into
 # u_slice0/u_hdr_capture.frame_beats[7]_reg 8.7 ps short where the top read +34.9 ps on the view
 # (top-final-11): the view's setup arcs are scalars, blind to the input slew, and its arc for
-# mac_tvalid is 58.6 ps below what the slice's own timing of the same path gives. Each driver of a slice input pin under 100 ps of setup at the top that is weaker than BUFx4
-# becomes an LVT BUFx4f; only these cells are legalized and their nets routed again.
+# mac_tvalid is 58.6 ps below what the slice's own timing of the same path gives. Each driver of a
+# slice input pin that keeps under 60 ps of setup at the top, about that error, and is weaker than
+# BUFx4 becomes an LVT BUFx4f; only these cells are legalized and their nets routed again. At 100 ps
+# (top-hold-4) the MAC tlast drivers, 71 to 76 ps, were taken too: flat setup then passed (+8.0 ps)
+# but flat hold missed by up to 3.6 ps on the tlast paths at FF, which the top read at +7.2 ps and
+# left alone for their setup under 100 ps.
 set resized {}
 if {$level eq "condor_ftu"} {
-    set drive_slack 100.0
+    set drive_slack 60.0
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "flow_slice"} continue
         foreach term [$inst getITerms] {

@@ -1626,3 +1626,47 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 0
      - 23,812 (die)
      - flow_slice_route.rst
+   * - slice-ptp-hold-1
+     - slice (PTP ECO)
+     - 76f25e6 with eco/ptp.patch, 82fbe8b
+     - hold stage on slice-fix-eco-2: 1 delay buffer, 2 nets routed again, 0 markers, 0 endpoints under zero hold after extraction; finished as slice-ptp-final-1 (49,693 cells in the flow's count) and its views written one corner a session
+     - +9.7
+     - 0.0
+     - +5.0 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - flow_slice_route.rst
+   * - slice-eco-signoff-3
+     - slice (PTP ECO)
+     - 76f25e6 with eco/ptp.patch, 82fbe8b
+     - whole sign-off of slice-ptp-final-1 against signoff/flow_slice_eco.toml: SIGNOFF FAIL, 29 checks pass (frozen, goals, equiv against the patched RTL, slack, clocks, DRC, LVS, routing, IR, mutants); record fails alone, on setup slack +9.7 ps against the -69.5 ps recorded from the ECO's first form
+     - +9.7 (SS)
+     - -
+     - +4.6 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - flow_slice_signoff.rst
+   * - top-hold-4
+     - top
+     - 160d911, 82fbe8b
+     - hold stage on top-vt-3 with the new stage: the loadless clkbuf_2_3__f_u_egress0.h0_clock removed and its feed routed again; 8 drivers of slice inputs under 100 ps of top setup (MAC tvalid and tlast) resized to LVT BUFx4f; 82 delay buffers (15 ps margin on paths from a slice); 181 nets routed, 0 markers; finished as top-final-12 (35,508 cells); first try stopped on a store pin's buffer 12.9 um away (limit then 10 um)
+     - +12.3
+     - 0.0
+     - +5.2 (FF)
+     - -
+     - 0
+     - 120,989 (die)
+     - condor_ftu_route.rst
+   * - flat-12
+     - both
+     - 160d911 / 76f25e6, 4b17cda
+     - own flat timing on the flow's netlists and SPEF of top-final-12 and slice-final-10, func mode: setup +8.0 ps at SS (was -8.7 ps on top-final-11); hold -3.6 ps at FF on 8 MAC tlast paths whose drivers the stage had resized; the shift mode was stopped before it ran
+     - +8.0
+     - 0.0
+     - -3.6 (FF)
+     - -
+     - -
+     - -
+     - checks/flat_timing.txt
