@@ -909,3 +909,124 @@ external delay, the top's input buffer and the slice's together exceed what the
 slice's budget gives the pin, and hold -2.6 ps at FF on
 ``u_slice2/fwd_tdata[66]_reg`` into egress 2's store, 50 ps of SRAM hold, which
 the top timed at +5.2 ps on the slice's view.
+
+The M1 piece and flat timing, runs top-hold-4, top-hold-5 and top-final-13
+-------------------------------------------------------------------------
+
+The M1 piece came from the finish stage, not the router: the top's tree had
+fed every pin of the leaf buffer ``clkbuf_2_3__f_u_egress0.h0_clock`` apart
+(``mend_stray_sinks``), the buffer stayed on its feed net without a load, and
+the finish's tidy removed it after routing. The feed's wire kept its branch to
+the removed input, a via stack down to M1 at (127.197, 30.015) um (review
+finding R49). The buffer was still in 5_2_route, 5_3_eco, 5_5_vt and 5_6_hold,
+and gone only in 6_final. The tree stage now removes such buffers after the
+mend (``flow/cts_top.tcl``), and the hold stage removes any left before it
+routes, so that the feed is routed again.
+
+Flat timing set the other two changes of the hold stage. The slice's view
+has scalar setup arcs, blind to the input slew: for ``mac_tvalid`` it gives
+-45.3 ps, where the slice's own timing of the same path, with the same
+53 ps slew at the pin, gives +13.3 ps before uncertainty (R50). The top's port
+buffer was a BUFx2 on 6.2 fF of wire, against the BUFx4 that the slice's
+budgets assume. The stage now gives drivers of slice inputs that keep under
+60 ps of setup at the top an LVT BUFx4f, and keeps 15 ps of hold on paths
+launched in a slice (R51).
+
+.. code-block:: text
+
+   tidy: 1 buffers and tie cells without loads removed
+   hold: input5219 (BUFx2_ASAP7_75t_R) drives u_slice0/mac_tvalid with 40.8 ps of setup, becomes BUFx4f_ASAP7_75t_L
+   hold: input5510 (BUFx2_ASAP7_75t_R) drives u_slice1/mac_tvalid with 47.9 ps of setup, becomes BUFx4f_ASAP7_75t_L
+   hold: input5801 (BUFx2_ASAP7_75t_R) drives u_slice2/mac_tvalid with 43.4 ps of setup, becomes BUFx4f_ASAP7_75t_L
+   hold: input6092 (BUFx2_ASAP7_75t_R) drives u_slice3/mac_tvalid with 44.9 ps of setup, becomes BUFx4f_ASAP7_75t_L
+   hold: 4 drivers of slice inputs resized to BUFx4f
+   hold: 82 delay buffers added, 0 endpoints left with negative hold slack before routing
+   hold: 173 nets to route again
+   5_6_hold: 0 routing markers left
+   5_6_hold: slow setup 12.3 tns 0.0 hold 21.8 hold_tns 0.0; typical setup 154.0 ...; fast setup 233.4 tns 0.0 hold 5.2 hold_tns 0.0; cells 35508, ...
+   tidy: 0 buffers and tie cells without loads removed
+   6_final: slow setup 12.3 tns 0.0 hold 21.8 hold_tns 0.0; fast setup 233.4 tns 0.0 hold 5.2 hold_tns 0.0; cells 35508, ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Run
+     - Change
+     - Result
+   * - top-hold-4 (top-final-12)
+     - drivers under 100 ps resized: the MAC ``tvalid`` and ``tlast``
+       drivers of all four slices (8); its first try stopped on the buffer
+       of ``u_egress2.g_lane[1].u_store.u_macro/wdata_in[2]``, 12.9 um from
+       the store's pin, where the limit was 10 um (now 15 um on macro pins)
+     - 0 markers; flat setup +8.0 ps at SS, flat hold -3.6 ps at FF on
+       8 ``tlast`` paths, which the top read at +7.2 ps and left alone for
+       their setup under 100 ps
+   * - top-hold-5 (top-final-13)
+     - drivers under 60 ps resized: the four ``tvalid`` drivers
+     - 0 markers, setup +12.3 ps, hold +5.2 ps at FF; flat timing passes
+       every mode and corner: setup +8.0 ps at SS
+       (``u_slice3/fwd_tvalid_reg`` into ``u_egress3.head_pending_reg``),
+       hold +1.3 ps at FF (``mac1_tdata[232]`` into
+       ``u_slice1/beat_data[232]_reg``)
+
+Flat timing ran on the flow's netlists and SPEF of top-final-13 and
+slice-final-10 (``runs/checks/flat_timing.txt``). The hold margin of the MAC
+data inputs in flat timing is thin (+1.3 to +2.6 ps at FF), where the top's
+hold stage read them at 20 ps or more on the view (it buffers paths from ports
+under 20 ps and named none of them).
+
+PTP ECO on the frozen slice, runs slice-ptp-eco-4 to slice-eco-signoff-4
+------------------------------------------------------------------------
+
+The ECO (``flow/eco_ptp.tcl``, then the slice's fix stage, threshold swap and
+hold stage on the ECO's extraction, 8 threads) ran on slice-final-10, the
+signed-off slice on the frozen pins, with the patch of review finding R46:
+
+.. code-block:: text
+
+   eco: 4082 endpoints proven equal, 7 changed
+   eco: changed: pin parsed_ptp_udp_reg D new (patched cone 54 cells)
+   eco: patch: 59 gates and 1 registers to build, 7 pins to reconnect, written to build/flow/flow_slice/eco/patch.tcl
+   eco: 59 cells added, 2 spares used, 29 frozen cells removed
+   eco: cells added 70, removed 29, resized 0, moved 0; spares used 2; nets routed again 179; 101 of 46492 instances changed (0.217%)
+   5_3_eco: slow setup 9.7 tns 0.0 hold 12.6 hold_tns 0.0; fast setup 163.6 tns 0.0 hold 5.0 hold_tns 0.0; ...
+   hold: round 1, 1 endpoints under 5.0 ps (20.0 ps from a port), 1 delay buffers added
+   5_6_hold: 0 routing markers left
+   6_final: slow setup 9.7 tns 0.0 hold 12.5 hold_tns 0.0; fast setup 163.6 tns 0.0 hold 5.0 hold_tns 0.0; cells 49693, ...
+
+The first form of the patch (slice-ptp-eco-3) missed setup by 69.5 ps after
+the swap on its own cone; the registered UDP port match removes that cone
+from the one-cycle path. The fix stage sized 3 drivers (slice-fix-eco-2), the
+swap changed no cell, and the hold stage added one delay buffer
+(slice-ptp-hold-1), finished as slice-ptp-final-1.
+
+Its sign-off run slice-eco-signoff-3 failed only the record check, on the
+setup slack recorded from the first form (-69.5 ps). slice-eco-signoff-4
+(``signoff run signoff/flow_slice_eco.toml -j 4 --record``) is SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS flow_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - frozen, goals
+     - pass: pins, pin order and outline unchanged; 71 cells added, 29
+       removed, 3 resized, 1 moved, against at most 464 of 46,492
+       instances each (1%); 318 nets routed again
+   * - equiv, rtl
+     - pass against the resynthesized patched RTL (37,359 cells)
+   * - bench, coverage, mutants
+     - pass: 15 bench items with the PTP runs, mutants 96.7%
+   * - slack
+     - setup +9.7 ps at SS, hold +4.6 ps at FF
+   * - clocks, electrical
+     - pass: clock slew 48.9 ps at TT, port skew 25.6 ps
+   * - ir, power
+     - 0.48% of drop; 45.68 mW
+   * - drc, lvs, routing, gatesim
+     - pass, 0 router markers

@@ -1647,7 +1647,7 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - -
      - 0
      - 23,812 (die)
-     - flow_slice_signoff.rst
+     - condor_ftu_route.rst
    * - top-hold-4
      - top
      - 160d911, 82fbe8b
@@ -1670,3 +1670,36 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - -
      - -
      - checks/flat_timing.txt
+   * - top-hold-5
+     - top
+     - 160d911, d5ae4b8
+     - hold stage on top-vt-3 as top-hold-4 with drivers under 60 ps resized: the four MAC tvalid drivers to LVT BUFx4f; 82 delay buffers, 173 nets routed, 0 markers; finished as top-final-13 (35,508 cells), tidy removed 0
+     - +12.3
+     - 0.0
+     - +5.2 (FF)
+     - -
+     - 0
+     - 120,989 (die)
+     - condor_ftu_route.rst
+   * - flat-13
+     - both
+     - 160d911 / 76f25e6, d5ae4b8
+     - own flat timing on the flow's netlists and SPEF of top-final-13 and slice-final-10: PASS in both modes at SS and FF; setup +8.0 ps at SS, hold +1.3 ps at FF (MAC tdata inputs)
+     - +8.0
+     - 0.0
+     - +1.3 (FF)
+     - -
+     - -
+     - -
+     - checks/flat_timing.txt
+   * - slice-eco-signoff-4
+     - slice (PTP ECO)
+     - 76f25e6 with eco/ptp.patch, 82fbe8b
+     - whole sign-off of slice-ptp-final-1 with --record: SIGNOFF PASS, 29 checks; 71 added, 29 removed, 3 resized, 1 moved of 46,492 instances (at most 464 each)
+     - +9.7 (SS)
+     - -
+     - +4.6 (FF)
+     - -
+     - 0
+     - 23,812 (die)
+     - condor_ftu_route.rst

@@ -34,16 +34,16 @@ flow_slice,wire_length_um,523414
 flow_slice_eco,bench_cycles,8738
 flow_slice_eco,bench_lookup_mpps,333.3
 flow_slice_eco,bench_verdict_latency_cycles,8
-flow_slice_eco,cell_area_um2,6245.49
+flow_slice_eco,cell_area_um2,6288.89
 flow_slice_eco,core_area_um2,22106.5
 flow_slice_eco,die_area_um2,23812.3
 flow_slice_eco,excepted_endpoints,4
 flow_slice_eco,exceptions,4
-flow_slice_eco,hold_slack_ns,0.001097
+flow_slice_eco,hold_slack_ns,0.004613
 flow_slice_eco,max_delays_ns,0.5
 flow_slice_eco,period_ns,1
-flow_slice_eco,power_mw,45.6441
-flow_slice_eco,setup_slack_ns,-0.069508
-flow_slice_eco,synth_cells,37214
-flow_slice_eco,timed_endpoints,28506
-flow_slice_eco,wire_length_um,519507
+flow_slice_eco,power_mw,45.6774
+flow_slice_eco,setup_slack_ns,0.009704
+flow_slice_eco,synth_cells,37359
+flow_slice_eco,timed_endpoints,28556
+flow_slice_eco,wire_length_um,524292
