@@ -1703,3 +1703,36 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - 0
      - 23,812 (die)
      - condor_ftu_route.rst
+   * - top-signoff-14
+     - top
+     - 160d911, d5ae4b8
+     - whole sign-off of top-final-13 (slice-final-10's views and GDS), pending list empty: SIGNOFF PASS, 30 checks; routing and DRC without a marker; IR 1.40%/1.85%; flat timing from its netlist and extraction passes every mode and corner (setup +8.0 ps, hold +1.3 ps); top-signoff-13 before it failed routing only on the stale pending row and was stopped
+     - +10.7 (SS)
+     - -
+     - +5.2 (FF)
+     - -
+     - 0
+     - 120,989 (die)
+     - condor_ftu_route.rst
+   * - top-eco-final-2
+     - top (PTP ECO)
+     - 160d911, d5ae4b8
+     - the top from its routed-layout repair (5_3_eco) with slice-ptp-final-1's views in all four instances: threshold swap (4 cells slowed for hold, 59 SLVT), hold stage (4 tvalid drivers resized, 83 delay buffers, 0 markers), finish; a first hold stage at the 100 ps drive criterion was superseded before sign-off; flat timing with slice-ptp-final-1 passes every mode and corner (setup +7.9 ps, hold +1.3 ps)
+     - +12.3
+     - 0.0
+     - +5.2 (FF)
+     - -
+     - 0
+     - 120,989 (die)
+     - checks/flat_timing_eco.txt
+   * - top-eco-signoff-2
+     - top (PTP ECO)
+     - 160d911, d5ae4b8
+     - whole sign-off of top-eco-final-2 against signoff/condor_ftu_eco.toml: SIGNOFF FAIL, 27 checks pass; power, ir and levels could not read the ECO'd slice's report, which slice-eco-signoff-4 was writing again at that time, and record had no row for condor_ftu_eco yet
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 120,989 (die)
+     - condor_ftu_route.rst
