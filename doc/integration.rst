@@ -292,3 +292,28 @@ these paths, because the placed slice view declares a clock insertion of 586
 to 767 ps that ideal clocks subtract from every path out of a slice. The top's
 repair after the clock tree and flat timing judge them. ``mac_tready`` misses
 by up to 4.2 ps through its port buffer.
+
+The slice is timed with a BUFx4 driving each input. A weaker driver slows the
+slice's own input buffer through its slew, and the slice's timing view does
+not show it: its setup arcs are scalars, blind to the input slew, and its arc
+for ``mac_tvalid`` is 58.6 ps under the slice's own timing of the same path.
+The top's hold stage therefore gives each driver of a slice input that keeps
+under 60 ps of setup at the top an LVT BUFx4f (the four MAC ``tvalid``
+drivers of top-final-13), and keeps 15 ps of hold on paths launched inside a
+slice. Judge any change at the slice's boundary with flat timing, not with the
+view alone.
+
+Flat timing reports
+-------------------
+
+``make flat-timing`` times both levels flat, the top's netlist with the
+slice's netlist in each instance and each level's extraction, in both modes
+at SS and FF (``checks/flat_timing.tcl``). Its logs and path reports lie in
+``build/checks/flat/``, one log, path report and summary for each mode and
+corner (``func_slow.log``, ``func_slow.rpt``, ``func_slow.txt`` and so on), and ``make flat-timing-eco`` writes the same for the top
+with the ECO'd slice into ``build/checks_eco/flat/``. Short excerpts are
+committed in ``runs/checks/flat_timing.txt`` and
+``runs/checks/flat_timing_eco.txt``. On top-final-13 with slice-final-10 flat
+timing passes: setup +8.0 ps at SS (``u_slice3/fwd_tvalid_reg`` into
+``u_egress3.head_pending_reg``), hold +1.3 ps at FF (``mac1_tdata[232]`` into
+``u_slice1/beat_data[232]_reg``).
