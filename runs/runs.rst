@@ -1736,3 +1736,14 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - -
      - 120,989 (die)
      - condor_ftu_route.rst
+   * - top-eco-signoff-3
+     - top (PTP ECO)
+     - 160d911, d5ae4b8
+     - whole sign-off of top-eco-final-2 against signoff/condor_ftu_eco.toml with --record: SIGNOFF PASS, 30 checks; frozen: logic, pins, pin order and outline unchanged against top-final-13 (1 cell added, 9 moved); 0 routing and DRC markers; IR 1.40%/1.85%; levels reads slice-eco-signoff-4
+     - +10.7 (SS)
+     - -
+     - +5.2 (FF)
+     - -
+     - 0
+     - 120,989 (die)
+     - condor_ftu_route.rst

@@ -15,6 +15,22 @@ condor_ftu,setup_slack_ns,0.010992
 condor_ftu,synth_cells,23874
 condor_ftu,timed_endpoints,24570
 condor_ftu,wire_length_um,319418
+condor_ftu_eco,bench_cycles,9456
+condor_ftu_eco,bench_lookup_mpps,333.3
+condor_ftu_eco,bench_verdict_latency_cycles,10
+condor_ftu_eco,cell_area_um2,4140.56
+condor_ftu_eco,core_area_um2,117989
+condor_ftu_eco,die_area_um2,120989
+condor_ftu_eco,excepted_endpoints,364
+condor_ftu_eco,exceptions,8
+condor_ftu_eco,hold_slack_ns,0.005223
+condor_ftu_eco,max_delays_ns,1
+condor_ftu_eco,period_ns,1
+condor_ftu_eco,power_mw,305.215
+condor_ftu_eco,setup_slack_ns,0.010679
+condor_ftu_eco,synth_cells,23874
+condor_ftu_eco,timed_endpoints,24570
+condor_ftu_eco,wire_length_um,319413
 flow_slice,bench_cycles,8738
 flow_slice,bench_lookup_mpps,333.3
 flow_slice,bench_verdict_latency_cycles,8
