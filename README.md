@@ -7,29 +7,31 @@ hardened `flow_slice` partitions, one per port, stand under the `condor_ftu` top
 AHB-Lite registers, a consumption meter, the egress stores and the merge onto one 256-bit stream.
 The design is built in ASAP7 at 1.0 GHz.
 
-![condor_ftu final layout](runs/pictures/condor_ftu_final_11.png)
+![condor_ftu final layout](runs/pictures/condor_ftu_final_13.png)
 
-The finished top (run top-final-11, `make pictures CHECKPOINT=6_final.odb`) with its placement
+The finished top (run top-final-13, `make pictures CHECKPOINT=6_final.odb`) with its placement
 density: four 73 x 326 um slices in a row under the north edge, 6.48 um channels, and the strip
 under them with the sixteen egress stores along its south edge, the routing band above them and the
 PLL keep-out at the south-east corner. The slice alone is `runs/pictures/flow_slice_final_10.png`;
 the strip and the port buffer rows are drawn larger in [runs/condor_ftu_route.rst](runs/condor_ftu_route.rst).
 
-The slice is signed off: its whole sign-off run on the frozen pins, slice-signoff-13, is SIGNOFF
-PASS with 28 checks. The top is not signed off: its run on that slice, top-signoff-11, passes 25
-checks, among them timing, clocks, IR, LVS and the slice's views, but keeps one M1 minimum-area
-piece open in routing and DRC, and failed lvs and macros only on two pending rows left over from the
-earlier pins (removed since), so its verdict is SIGNOFF FAIL. Flat timing across both levels still
-misses by 8.7 ps (setup) and 2.6 ps (hold). The late change (PTP) was laid onto the frozen slice by
-its ECO stage (slice-ptp-eco-4: 0.217% of the instances, setup +9.7 ps, 0 markers), but its own
-sign-off run and the top with it have not run. Release 1.0 has not been made. What still fails
-stands in `signoff/pending` and under Open below.
+Both levels are signed off on the layouts of the development build, and the late change with
+them; release 1.0 is not made. The slice on the frozen pins, slice-final-10, is SIGNOFF PASS with 28
+checks (slice-signoff-13). The top on it, top-final-13, is SIGNOFF PASS with 30 checks
+(top-signoff-14), and flat timing across both levels passes in both modes at SS and FF (setup
++8.0 ps, hold +1.3 ps, run flat-13). The late change (PTP) was laid onto the frozen slice by its ECO
+stage, 104 of 46,492 instances changed, and the ECO'd slice is SIGNOFF PASS with 29 checks
+(slice-eco-signoff-4); the top with the ECO'd slice in all four instances is SIGNOFF PASS with 30 checks
+(top-eco-signoff-3), and flat timing passes on it too. Release 1.0 needs `make signoff` from a clean checkout of
+the release commit, which was running at this state's stop (see Open). Nothing stands in
+`signoff/pending`.
 
 ## Targets and measured figures
 
-Figures come from commits up to 997bbf6, on the RTL of commits 76f25e6 (slice) and 160d911
+Figures come from commits up to 2bc09a4, on the RTL of commits 76f25e6 (slice) and 160d911
 (top). The layouts were built from synthesis with the flow of commits 4987a12 to bddf171 (slice,
-slice-final-10) and 4987a12 to 5672e5e (top, top-final-11); run names are rows of
+slice-final-10) and 4987a12 to d5ae4b8 (top, top-final-13, whose hold stage ran at d5ae4b8); the
+ECO'd slice with the flow of 82fbe8b (slice-ptp-final-1); run names are rows of
 [runs/runs.rst](runs/runs.rst). Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the
 fast corner (FF) for hold, with 5% OCV and 30 ps of setup uncertainty. Sign-off figures are from
 `signoff` 1.6d. Each level finishes from its routed-layout repair (`flow/eco_timing.tcl`: repair on
@@ -38,13 +40,14 @@ extraction, then the whole level routed again), the slice from a fix stage on th
 extraction (`flow/fix_stage.tcl`), both from a threshold swap on the extraction
 (`flow/vt_stage.tcl`) and a hold stage (`flow/hold_eco.tcl`: a stray port register moved to a
 neighbour's clock leaf, delay buffers beside the hold endpoints that still fail, only their nets
-routed again).
+routed again; at the top also loadless buffers removed, the weak drivers of slice inputs with little
+setup made stronger, and 15 ps of hold kept on paths launched in a slice).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Lookup rate per slice | at least 333 per us | 333.3 | slice-signoff-13, `condor_ftu_tb +test=workload` |
 | Header to first beat, no contention | at most 11 edges | 10 at the pins (8 to the slice's verdict) | `condor_ftu_tb +test=latency`, slice-signoff-13 |
-| Outlines | slice 54%, top 52%; die at most 121,000 um2, slice at most 23,900 um2 | slice 73.008 x 326.16 um (53.8%), die 315.792 x 383.13 um = 120,989 um2 (top 51.7%) | own utilization check on slice-final-10 and top-final-11 (PASS), goals pass |
+| Outlines | slice 54%, top 52%; die at most 121,000 um2, slice at most 23,900 um2 | slice 73.008 x 326.16 um (53.8%), die 315.792 x 383.13 um = 120,989 um2 (top 51.7%) | own utilization check on slice-final-10 and top-final-13 (PASS), goals pass |
 | Channels between slices | at most 12 um | 6.48 um | top-place-10 |
 | Strip routing | strip check without overflow | 0 overflow | strip-14 |
 | Slice pins | frozen with the floorplan | the frozen places of `constraints/flow_slice_pins.tcl`; the top's LVS and the slice LEF check pass against them | slice-final-10, top-signoff-10 |
@@ -55,23 +58,24 @@ routed again).
 | Slice DRC, LVS, routing | clean | pass | slice-signoff-13 |
 | Slice function and logic | sign-off checks pass | equiv, rtl, gatesim, structure, crossings, coverage, mutants (96.7%) pass | slice-signoff-13 |
 | Slice whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice-signoff-13 |
-| Top setup and hold, extracted | no negative slack | pass: setup +11.0 ps at SS, hold +5.2 ps at FF (outputs +136.8 ps and +110.0 ps) | top-signoff-11 |
-| Top slew and capacitance | Liberty's limits | pass: 0 pins over (worst 315 ps at SS) | top-signoff-11 |
-| Top clock slew and port skew | slew at most 60 ps at TT; port skew at most 50 ps | pass: 23.3 ps at TT at the sinks; port skew 12.8 ps at SS on clk, 2.4 ps on hclk | top-signoff-11 |
-| Top clock tree | balanced to the slices' insertion delay | insertion 662 to 785 ps at SS across the die (top 670 to 773 ps, slices 662 to 785 ps), skew 122.9 ps | own clock check on top-final-11 |
-| Top static IR drop | at most 2% | pass: 1.40% on VDD, 1.85% on VSS | top-signoff-11 |
-| Top LVS and macro views | clean; the layout's LEF is the slice's | pass on the frozen pins (0 shorts, 0 opens, 0 LEF differences); both checks failed in the run only on their pending rows, which no longer had anything to cover and are now removed | top-signoff-11 |
-| Top routing and DRC | no marker | 1 M1 minimum-area piece on `clknet_1_1_0_u_egress0.h0_clock` at (127.197, 30.015) um, in routing and DRC alike (open, pending); 0 router markers in the flow | top-signoff-11, top-hold-3 |
-| Top function and logic | sign-off checks pass | equiv, rtl, gatesim, structure, crossings, coverage, mutants (100%) and levels pass | top-signoff-11 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; lvs and macros on their stale pending rows (removed since); open: routing and drc (the M1 piece) | top-signoff-11 |
-| SLVT share | at most 28% at each level | slice 1.60% (742 of 46,487), top 0.18% (59 of 32,435) | own SLVT check on slice-final-10 and top-final-11 (PASS) |
-| Scan flush, four-state reset check | pass | slice: PASS (4 chains of 1,643 flops), reset check PASS; top: PASS (5 chains, 30,930 flops through the slices), reset check PASS | `runs/checks/` |
-| Flat timing across both levels | no negative slack | fails: setup -8.7 ps at SS on 4 endpoints, the MAC `tvalid` and `tlast` inputs into the slices; hold -2.6 ps at FF on 1 endpoint, `u_slice2/fwd_tdata[66]_reg` into egress 2's store; the shift mode passes setup | own check on the flow's netlists and SPEF of top-final-11 and slice-final-10, `runs/checks/flat_timing.txt` |
-| Own clock check | 60 ps at TT on every clock-tree pin | pass: 55.2 ps at TT over 38,058 tree pins of both levels; insertion 662 to 785 ps at SS across the die, skew 122.9 ps | own check on top-final-11 and slice-final-10, `runs/checks/clock_tree.txt` |
+| Top setup and hold, extracted | no negative slack | pass: setup +10.7 ps at SS, hold +5.2 ps at FF (outputs: setup +137.1 ps at SS, hold +48.3 ps at FF) | top-signoff-14 |
+| Top slew and capacitance | Liberty's limits | pass: 0 pins over | top-signoff-14 |
+| Top clock slew and port skew | slew at most 60 ps at TT; port skew at most 50 ps | pass: 23.3 ps at TT at the sinks; port skew 12.8 ps at SS on clk, 2.4 ps on hclk | top-signoff-14 |
+| Top clock tree | balanced to the slices' insertion delay | insertion 662 to 785 ps at SS across the die (top 670 to 773 ps, slices 662 to 785 ps), skew 122.9 ps | own clock check on top-final-13 |
+| Top static IR drop | at most 2% | pass: 1.40% on VDD, 1.85% on VSS, 305.2 mW | top-signoff-14 |
+| Top LVS and macro views | clean; the layout's LEF is the slice's | pass on the frozen pins | top-signoff-14 |
+| Top routing and DRC | no marker | pass: 0 router markers, 0 DRC markers; the M1 piece of top-signoff-11 is gone with its cause (R49) | top-signoff-14 |
+| Top function and logic | sign-off checks pass | equiv, rtl, gatesim, structure, crossings, coverage, mutants (100%) and levels pass | top-signoff-14 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | top-signoff-14 |
+| SLVT share | at most 28% at each level | slice 1.60% (742 of 46,487), top 0.18% (59 of 32,436) | own SLVT check on slice-final-10 and top-final-13 (PASS) |
+| Scan flush, four-state reset check | pass | slice: PASS (4 chains of 1,643 flops), reset check PASS; top: PASS (5 chains, 30,930 flops through the slices), reset check PASS | `runs/checks/`, slice-final-10 and top-final-13 |
+| Flat timing across both levels | no negative slack | pass in func and shift at SS and FF: setup +8.0 ps at SS, hold +1.3 ps at FF; on top-final-11 it missed by 8.7 ps (setup) and 2.6 ps (hold), mended by the top's hold stage (R50, R51) | own check on the flow's netlists and SPEF of top-final-13 and slice-final-10 (flat-13), `runs/checks/flat_timing.txt` |
+| Own clock check | 60 ps at TT on every clock-tree pin | pass: 55.2 ps at TT over 38,058 tree pins of both levels | own check on top-final-13 and slice-final-10, `runs/checks/clock_tree.txt` |
 | PLL keep-out | 45 x 35 um, no cells or signal routing | obstructions on M1 to M7 from the floorplan; checked on top-place-8, not on the rebuild | top-place-8 |
 | Slice size | 24,000 cells planned, NUM_CLASSES 8 to 32 | 37,294 cells at NUM_CLASSES 8 | slice-signoff-13 |
-| Top size (own logic) | 18,000 cells planned | 23,874 cells | top-signoff-10 |
-| PTP ECO | under 1% of the slice's instances; frozen outline, pins and macros | 70 cells added, 29 removed, 0 resized or moved, 2 spares used: 101 of 46,492 instances (0.217%); setup +9.7 ps, hold +5.0 ps, 0 markers after the ECO stage; 12 bench runs in each bench pass; its sign-off run has not run | slice-ptp-eco-4 |
+| Top size (own logic) | 18,000 cells planned | 23,874 cells synthesized, 22,322 logic cells in the layout | top-signoff-14 |
+| PTP ECO | under 1% of the slice's instances; frozen outline, pins and macros | 71 cells added, 29 removed, 3 resized, 1 moved (at most 464 each): 104 of 46,492 instances; setup +9.7 ps, hold +4.6 ps, 0 markers; SIGNOFF PASS, 29 checks; 12 bench runs in each bench pass | slice-eco-signoff-4 |
+| Top with the ECO'd slice | sign-off and flat timing as for the top | SIGNOFF PASS, 30 checks: setup +10.7 ps, hold +5.2 ps, 0 markers, IR 1.40%/1.85%; flat timing passes (setup +7.9 ps, hold +1.3 ps) | top-eco-signoff-3, `runs/checks/flat_timing_eco.txt` |
 
 ## RTL freeze
 
@@ -91,15 +95,15 @@ slice's outline as it was and made the top's strip one row taller:
 | Die | 315.792 x 383.13 um | 120,989 um2 |
 
 The late change (PTP messages as control traffic) is carried as a patch in `eco/` for an ECO on the
-frozen slice, slice-final-10; its RTL and benches pass, and its ECO stage has run on that slice (see
-Open).
+frozen slice, slice-final-10; its RTL and benches pass, and the ECO'd slice is signed off
+(slice-eco-signoff-4).
 
 ## State
 
 Closed:
 
 - RTL of both levels at full size (four slices, 36 SRAMs), frozen with two changes named above.
-  Specification, interface, review table (R1 to R48) and integration notes in `doc/`.
+  Specification, interface, review table (R1 to R51) and integration notes in `doc/`.
 - Reference model, vectors and both testbenches; every run passes on the RTL. Coverage and mutants
   pass at both levels, also in CI.
 - The floorplan derived from the strip's cut budget (doc/plan.rst, runs/condor_ftu_floorplan.rst),
@@ -107,51 +111,54 @@ Closed:
   the slices' north pins (R44).
 - The slice on the frozen pins is signed off: slice-signoff-13 is SIGNOFF PASS with 28 checks on
   slice-final-10 (setup +10.2 ps, hold +3.9 ps, port skew 25.9 ps, clock slew 48.9 ps at TT, IR
-  0.46% and 0.48%, routing, DRC, LVS, equiv, rtl, gatesim, coverage, mutants). Its hold stage moved
-  one stray port register's clock (R48) and mended the hold paths that the threshold swap could not
-  (R47). The project's own scan flush and four-state reset check pass on it.
-- The top on that slice (top-final-11): setup +12.3 ps at SS and hold +5.2 ps at FF in the flow,
-  0 router markers after its hold stage; in its sign-off run (top-signoff-11) timing, clocks, slew, IR
-  (1.40% and 1.85%), LVS on the frozen pins, the slice's LEF, equiv, rtl, gatesim, mutants and levels pass.
-- Own checks on slice-final-10 and top-final-11: utilization (53.8% and 51.7% against 54% and 52%),
-  SLVT share (1.60% and 0.18%), clock check (55.2 ps at TT on every tree pin of both levels), scan flush and four-state reset check of both levels.
-- The late change: `eco/ptp.patch` now registers the UDP port match at E2 (R46), and its ECO on the
-  frozen slice changes 101 of 46,492 instances (0.217%) with setup +9.7 ps and 0 markers
-  (slice-ptp-eco-4); `eco/ptp_tb.patch` with benches that fail on the frozen RTL and pass on the
-  patched one (12 runs in each bench).
+  0.46% and 0.48%, routing, DRC, LVS, equiv, rtl, gatesim, coverage, mutants).
+- The top on that slice is signed off: top-signoff-14 is SIGNOFF PASS with 30 checks on top-final-13
+  (setup +10.7 ps, hold +5.2 ps, port skew 12.8 ps, clock slew 23.3 ps at TT, IR 1.40% and 1.85%,
+  routing and DRC without a marker, LVS and the slice's LEF on the frozen pins, equiv, rtl, gatesim,
+  mutants, levels). The M1 piece that stood in routing and DRC since top-signoff-7 came from a clock
+  buffer that the tree's mend left without a load and the finish removed after routing; the tree
+  stage and the hold stage now remove such buffers before routing (R49).
+- Flat timing across both levels passes in both modes at SS and FF on the flow's netlists and SPEF
+  of top-final-13 and slice-final-10 (flat-13: setup +8.0 ps, hold +1.3 ps), and with the same
+  figures on sign-off's netlists and extraction, as `make signoff` runs it. The slice's view reads
+  the MAC `tvalid` inputs about 58 ps better than the slice's own timing (scalar setup arcs), so the
+  top's hold stage gives the drivers of slice inputs under 60 ps of setup an LVT BUFx4f, the drive
+  that the slice's budgets assume (R50), and keeps 15 ps of hold on paths launched in a slice (R51).
+- Own checks on slice-final-10 and top-final-13: utilization (53.8% and 51.7% against 54% and 52%),
+  SLVT share (1.60% and 0.18%), clock check (55.2 ps at TT on every tree pin of both levels), scan
+  flush and four-state reset check of both levels.
+- The late change: `eco/ptp.patch` (R46) on the frozen slice-final-10 by the ECO stage and the
+  slice's own last stages (slice-ptp-eco-4 to slice-ptp-final-1), SIGNOFF PASS with 29 checks in
+  `signoff/flow_slice_eco.toml` (slice-eco-signoff-4): 71 cells added, 29 removed, 3 resized,
+  1 moved of 46,492 instances, pins, pin order and outline kept, setup +9.7 ps, hold +4.6 ps; equiv
+  against the resynthesized patched RTL. The top with it in all four instances (top-eco-final-2:
+  its threshold swap, hold stage and finish on the ECO'd views) is SIGNOFF PASS with 30 checks in
+  `signoff/condor_ftu_eco.toml` (top-eco-signoff-3: setup +10.7 ps, hold +5.2 ps, the top's logic,
+  pins and outline unchanged), and flat timing on the pair passes (setup +7.9 ps, hold +1.3 ps).
+  `eco/ptp_tb.patch` holds benches that fail on the frozen
+  RTL and pass on the patched one (12 runs in each bench).
 - The slice's spare cells, the gap between stacked SRAMs, the slice port budgets measured on the
-  top's placement, and `make handoff`.
+  top's placement.
 
 Open:
 
-- The top is not signed off: top-signoff-11 is SIGNOFF FAIL. One M1 piece under the minimum area on
-  `clknet_1_1_0_u_egress0.h0_clock` at (127.197, 30.015) um stands in routing and DRC (pending);
-  routing the net again in the hold stage laid the same piece, and its cause is not found yet. Its
-  lvs and macros checks failed only on pending rows left from the earlier pins, now removed; no run
-  has yet read the cleaned pending list.
-- Flat timing across both levels (own check on the flow's netlists and SPEF of top-final-11 and
-  slice-final-10) misses: setup -8.7 ps at SS on 4 endpoints, the MAC `tvalid` and `tlast` inputs
-  (400 ps of external delay) through the top's input buffer and the slice's into
-  `u_hdr_capture`; hold -2.6 ps at FF on one endpoint, `u_slice2/fwd_tdata[66]_reg` into egress 2's
-  store (50 ps of SRAM hold), the register whose clock the slice's hold stage moved 77 ps earlier.
-  Each level passes alone; the top timed that path on the slice's view. Not yet fixed: the MAC
-  inputs need their top-level buffers placed at the slice pins or a budget that counts them, and the
-  top's hold stage a margin on paths launched inside a slice, as it keeps on paths from ports.
-- The late change on the frozen slice-final-10 reached its fix stage and threshold swap
-  (slice-fix-eco-2: +9.7 ps, 0 markers, 3 drivers sized, no cell swapped); its hold stage, finish
-  and views were still running at this state's stop. Its own sign-off run
-  (`signoff/flow_slice_eco.toml`, goals 464 of 46,492 instances), the top with the ECO'd slice and
-  its sign-off run (`signoff/condor_ftu_eco.toml`), and flat timing on them have not run.
-- The hand-off folders (`make handoff`) were not built from the final layouts.
-- Release 1.0 has not been made. A run of `make signoff` from a clean checkout began in this state
-  (at commit b82eb1f, brought to b7f110a with git) and reached the slice's global route and the
-  top's detailed route; its slice routing was stopped twice by the machine running out of memory
-  beside the other runs, and the run was stopped. `signoff run --release` has not been run.
+- Release 1.0 has not been made. The run of `make signoff` from a clean checkout (a worktree
+  under the build folder, begun at b82eb1f and brought forward with git between its stages to
+  d5ae4b8) had reached, at this state's stop, the slice's hold stage and the top's routed-layout
+  repair; its slice routing was stopped three times by the machine running out of memory beside the
+  development runs. `signoff run --release` has not been run. The figures above come from the
+  development build, whose late stages ran by hand (the commands of `mk/`) between commits; each is
+  named in `runs/`.
+- The hand-off folders (`make handoff`) have not been built from the final layouts; they are to
+  come from the release run.
 - The project's own floorplan check of the top (`make check-floorplan-top`) fails two items: port
   3's west pair of stores stands under slice 2, west of the PLL keep-out, as R30 decided, and the
   check wants every store within 6 um of its own slice.
 - Placement regions for each port's egress logic (R30), and the slice's size (37,294 cells against
   the planned 24,000, runs/first_synthesis.rst).
+- The hold margin of the MAC data inputs in flat timing is thin (+1.3 ps at FF), where the top's
+  view reads them at 20 ps or more; a change of the top's input buffers or of the slice's input
+  budget would need a flat timing run to judge it.
 - Note that the locked limits charge each egress store Liberty's 5.52 mW plus 1.5 mW, where the
   requirements take 1.5 mW per 128x64 macro for the IR budget; the top meets 2% with it.
 
