@@ -144,11 +144,15 @@ Open:
 
 - Release 1.0 has not been made. The run of `make signoff` from a clean checkout (a worktree
   under the build folder, begun at b82eb1f and brought forward with git between its stages to
-  d5ae4b8) had reached, at this state's stop, the slice's hold stage and the top's routed-layout
-  repair; its slice routing was stopped three times by the machine running out of memory beside the
-  development runs. `signoff run --release` has not been run. The figures above come from the
-  development build, whose late stages ran by hand (the commands of `mk/`) between commits; each is
-  named in `runs/`.
+  ec94a88) has built the slice from synthesis to its views: its netlist is the same as
+  slice-final-10's, byte for byte, with the same slack figures (setup +10.2 ps, hold +5.0 ps at FF in
+  the flow) and view arcs within 0.01 ps; its fill differs by 5 filler cells. Its top had reached the
+  routed-layout repair (setup -20.9 ps before the threshold swap and hold stage, against -8.6 ps in
+  top-eco-4 of the development build, whose tree predates the removal of loadless buffers) and was in its hold
+  stage at this state's stop. Its slice routing had been stopped three times by the machine running
+  out of memory beside the development runs. No sign-off step of that run has run yet, and
+  `signoff run --release` has not been run. The figures above come from the development build,
+  whose late stages ran by hand (the commands of `mk/`) between commits; each is named in `runs/`.
 - The hand-off folders (`make handoff`) have not been built from the final layouts; they are to
   come from the release run.
 - The project's own floorplan check of the top (`make check-floorplan-top`) fails two items: port
