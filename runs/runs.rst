@@ -1750,7 +1750,7 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
    * - release-1
      - both
      - 76f25e6 / 160d911, b82eb1f to ec94a88
-     - make signoff THREADS=8 BACKEND_THREADS=8 in a clean clone under the build folder, brought forward with git between stages, in progress: the slice from synthesis to its views, its 6_final.v the same as slice-final-10's byte for byte, slack figures the same, view arcs within 0.01 ps, 5 filler cells more; the top through its routed-layout repair (5_3_eco: setup -20.9 ps, hold -11 ps before its swap and hold stage); slice routing killed three times by the memory limit beside the development runs; no sign-off step yet
+     - make signoff THREADS=8 BACKEND_THREADS=8 in a clean clone under the build folder, brought forward with git between stages, in progress: the slice from synthesis to its views, its 6_final.v the same as slice-final-10's byte for byte, slack figures the same, view arcs within 0.01 ps, 5 filler cells more; the top through its routed-layout repair (5_3_eco: setup -20.9 ps, hold -11 ps), its threshold swap (+5.1 ps, hold -2.0 ps at FF) and a hold stage that left 30 router markers after a second routing pass for a scan pin without access point (u_egress2.h0_data[80]_reg); slice routing killed three times by the memory limit beside the development runs; no sign-off step yet
      - +10.2 (slice)
      - 0.0
      - +5.0 (FF, slice)

@@ -28,7 +28,7 @@ the release commit, which was running at this state's stop (see Open). Nothing s
 
 ## Targets and measured figures
 
-Figures come from commits up to 2bc09a4, on the RTL of commits 76f25e6 (slice) and 160d911
+Figures come from commits up to 9abf882, on the RTL of commits 76f25e6 (slice) and 160d911
 (top). The layouts were built from synthesis with the flow of commits 4987a12 to bddf171 (slice,
 slice-final-10) and 4987a12 to d5ae4b8 (top, top-final-13, whose hold stage ran at d5ae4b8); the
 ECO'd slice with the flow of 82fbe8b (slice-ptp-final-1); run names are rows of
@@ -148,8 +148,12 @@ Open:
   slice-final-10's, byte for byte, with the same slack figures (setup +10.2 ps, hold +5.0 ps at FF in
   the flow) and view arcs within 0.01 ps; its fill differs by 5 filler cells. Its top had reached the
   routed-layout repair (setup -20.9 ps before the threshold swap and hold stage, against -8.6 ps in
-  top-eco-4 of the development build, whose tree predates the removal of loadless buffers) and was in its hold
-  stage at this state's stop. Its slice routing had been stopped three times by the machine running
+  top-eco-4 of the development build, whose tree predates the removal of loadless buffers); its threshold swap
+  gave setup +5.1 ps and hold -2.0 ps at FF, and its hold stage (90 delay buffers) left 30 router
+  markers after a second routing pass, taken when the scan pin of `u_egress2.h0_data[80]_reg` had
+  no access point (the development top's hold stage left none). That top is therefore not yet fit
+  for sign-off, and the cause of the markers is not read yet. Its slice routing had been stopped
+  three times by the machine running
   out of memory beside the development runs. No sign-off step of that run has run yet, and
   `signoff run --release` has not been run. The figures above come from the development build,
   whose late stages ran by hand (the commands of `mk/`) between commits; each is named in `runs/`.
