@@ -384,6 +384,26 @@ foreach net [$block getNets] {
         }
     }
 }
+
+# Take up the nets of cells whose pins the router found without an access point in earlier runs
+# The clean-checkout top's hold stage stopped in its first routing pass on
+# u_egress2.h0_data[80]_reg/SE (DRT-1231, release-1), a register that the stage does not touch; the
+# second pass in the same session, with that register's nets taken up, left 30 shorts that 64 passes
+# did not clear, beside new delay buffers at the AHB inputs and on two M6 wires along the south edge.
+# Taken up before the first pass, the nets route in it.
+set no_access [expr {$level eq "condor_ftu" ? [list {u_egress2.h0_data\[80\]_reg}] : {}}]
+foreach name $no_access {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set changed [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
 puts "hold: [dict size $changed] nets to route again"
 global_route -end_incremental
 for {set attempt 1} {1} {incr attempt} {
@@ -407,11 +427,37 @@ for {set attempt 1} {1} {incr attempt} {
         puts "hold: $name had no access point, its nets are taken up and routed again"
     }
 }
-set markers 0
-if {[file exists $out/reports/5_6_hold_drc.rpt]} {
-    set file [open $out/reports/5_6_hold_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $file]]
+proc marker_nets {report} {
+    if {![file exists $report]} {
+        return {}
+    }
+    set file [open $report]
+    set text [read $file]
     close $file
+    set nets {}
+    foreach {- srcs} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $srcs] {
+            dict set nets $name 1
+        }
+    }
+    return [list [regexp -all -line {^\s*violation type:} $text] [dict keys $nets]]
+}
+
+# Should markers stay, the wires of their nets are taken up and routed again, twice at most
+lassign [marker_nets $out/reports/5_6_hold_drc.rpt] markers nets
+if {$markers eq ""} {
+    set markers 0
+}
+for {set round 1} {$markers && $round <= 2} {incr round} {
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "hold: $markers routing markers, the wires of [llength $nets] nets in them are taken up and routed again"
+    detailed_route -output_drc $out/reports/5_6_hold_drc.rpt -drc_report_iter_step 5 -droute_end_iter 64 -verbose 1
+    lassign [marker_nets $out/reports/5_6_hold_drc.rpt] markers nets
 }
 puts "5_6_hold: $markers routing markers left"
 if {![design_is_routed]} {

@@ -212,7 +212,17 @@ signoff-eco:
 	exit $$status
 
 signoff-eco-slice: $(ECO_LAYOUT_OUT)/6_final.gds $(ECO_SLICE_VIEW_FILES)
-	signoff run signoff/flow_slice_eco.toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/flow_slice_eco.toml
 
 signoff-eco-top: $(ECO_TOP_OUT)/6_final.gds
-	signoff run signoff/condor_ftu_eco.toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/condor_ftu_eco.toml
+
+# The late change's steps in make signoff (mk/signoff.mk)
+signoff-step-eco-slice: $(ECO_LAYOUT_OUT)/6_final.gds $(ECO_SLICE_VIEW_FILES)
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/flow_slice_eco.toml; echo $$? > $(SIGNOFF_STATUS)/eco-slice
+
+signoff-step-eco-top: $(ECO_TOP_OUT)/6_final.gds $(TOP_BUILD)/6_final.gds signoff-step-eco-slice
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/condor_ftu_eco.toml; echo $$? > $(SIGNOFF_STATUS)/eco-top
+
+signoff-step-eco-checks: signoff-step-eco-top
+	$(MAKE) -k flat-timing-eco clock-tree-eco; echo $$? > $(SIGNOFF_STATUS)/eco-checks

@@ -43,25 +43,46 @@ check-floorplan-top: build/flow/condor_ftu/3_4_place.odb
 	LEVEL=condor_ftu THREADS=$(THREADS) openroad -exit -no_init flow/check_floorplan.tcl
 
 # Sign-off of both levels from committed files: each layout to GDS, the command on each level,
-# then the project's own checks on what the command wrote, then the late change
-# The two levels' layouts build side by side (-j 2), since the top's tree, routing and repair start on
-# the slice's global-route and routed views before the slice is finished. Each sign-off step then runs
-# even when one before it failed, so that one run gives every verdict; make fails at the end if any did.
-signoff:
-	status=0; \
-	$(MAKE) -j 2 $(SLICE_BUILD)/6_final.gds $(SLICE_FINAL_VIEWS) $(TOP_BUILD)/6_final.gds || status=1; \
-	$(MAKE) signoff-slice || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	echo "signoff: make signoff ends with status $$status"; exit $$status
+# the project's own checks on what the command wrote, and the late change with its own checks
+# The steps form one graph that make runs side by side (SIGNOFF_PARALLEL jobs): the slice's sign-off
+# starts as soon as the slice is finished, beside the top's last stages and the ECO's layout; the top's
+# sign-off follows the slice's, whose report its levels check reads, and the ECO'd top's sign-off
+# follows the ECO'd slice's. Each step keeps the command's exit status in $(SIGNOFF_STATUS) and lets the
+# others go on, so that one run gives every verdict; make fails at the end if any step failed or did
+# not run. SIGNOFF_FLAGS = --release applies the release bars to every sign-off run.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_STATUS := build/signoff/status
+SIGNOFF_STEPS := slice top own eco-slice eco-top eco-checks
 
-# The slice's whole run, which the top's levels check reads
+signoff:
+	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS)
+	-$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	    if [ -f $(SIGNOFF_STATUS)/$$step ]; then result=$$(cat $(SIGNOFF_STATUS)/$$step); \
+	    else result="not run: a layout that it needs or a step before it did not build"; fi; \
+	    echo "signoff: step $$step exit status $$result"; [ "$$result" = 0 ] || status=1; \
+	done; echo "signoff: make signoff ends with status $$status"; exit $$status
+
+.PHONY: $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+signoff-step-slice: $(SLICE_BUILD)/6_final.gds $(SLICE_FINAL_VIEWS)
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_SLICE); echo $$? > $(SIGNOFF_STATUS)/slice
+
+signoff-step-top: $(TOP_BUILD)/6_final.gds signoff-step-slice
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_TOP); echo $$? > $(SIGNOFF_STATUS)/top
+
+signoff-step-own: signoff-step-top
+	$(MAKE) -k own-checks; echo $$? > $(SIGNOFF_STATUS)/own
+
+# The late change's steps are in mk/eco.mk, which names its layouts
+
+# Each level's whole run alone; the slice's comes first, since the top's levels check reads it
 signoff-slice: build/flow/flow_slice/6_final.gds $(SLICE_FINAL_VIEWS)
-	signoff run $(SIGNOFF_SLICE)
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_SLICE)
 
 signoff-top: build/flow/condor_ftu/6_final.gds
-	signoff run $(SIGNOFF_TOP)
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(SIGNOFF_TOP)
 
 # The project's own checks across both levels
 own-checks: strip-top flat-timing clock-tree utilization slvt-share scan-flush-slice scan-flush-top xcheck-slice xcheck-top
