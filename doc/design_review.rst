@@ -7,7 +7,7 @@ failure, which the Condor-FTU Specification now fixes, and two (R10 and R19)
 were answered without a change. The last column names the testbench run or the
 layout run that shows the outcome. Rows R28 to R35 come from a review of the
 rebuilt floorplan (taller and narrower slices, the egress SRAMs along the
-strip's south edge under a continuous routing band). Rows R36 to R51 come
+strip's south edge under a continuous routing band). Rows R36 to R52 come
 from reading sign-off's reports and the layouts of the rebuilt levels.
 Testbench runs are named as they are started, and layout runs by their record
 in ``runs/``.
@@ -571,3 +571,18 @@ in ``runs/``.
      - The top's hold stage keeps 15 ps of hold on paths launched in a slice,
        against 5 ps elsewhere and 20 ps from an input port.
      - flat timing (``make flat-timing``) on the top's new run
+   * - R52
+     - The clean-checkout top's hold stage (release-1) stopped in its first
+       detailed routing pass on ``u_egress2.h0_data[80]_reg/SE`` without an
+       access point (DRT-1231), a register that the stage does not touch.
+       The stage took up that register's nets and routed again in the same
+       session; that pass began with 212 markers and ended with 30 shorts
+       that 64 iterations did not clear, beside new delay buffers at the AHB
+       inputs and on two M6 wires along the south edge. The development
+       top's hold stage had no such stop and no marker.
+     - serious
+     - The hold stage takes up the nets of that register before its first
+       routing pass, as the fix stage does for ``emu_tdata[90]_reg``, and
+       takes up and routes again the nets of any markers left, twice at
+       most. The cause of the missing access point itself is not known.
+     - release-2: the clean-checkout top's hold stage on the same database

@@ -188,7 +188,7 @@ Open:
 | `make freeze-pins PIN_SOURCE=... PIN_RUN=...` | Write the slice's frozen pin places (`constraints/flow_slice_pins.tcl`) from a routed slice |
 | `make ptp-bench-slice`, `make ptp-bench-top`, `make ptp-synth-slice` | The late change: benches and synthesis of the patched copy in `build/eco/` |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels and the ECO'd slice in `build/handoff/` |
-| `make signoff` | Both levels to GDS, the sign-off command on each, the project's own checks, then the ECO'd slice and the top with it (`make signoff-eco`) |
+| `make signoff` | Both levels and the ECO'd pair to GDS, the sign-off command on each, the project's own checks and flat timing of both pairs, as one graph of steps side by side (`SIGNOFF_PARALLEL`, 3; `SIGNOFF_JOBS`, 4 cores a sign-off run); each step's exit status lands in `build/signoff/status/`, and make fails at the end if any step failed or did not run. `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make scan-flush-slice`, `make xcheck-top`, `make flat-timing`, ... | One of the project's own checks (`mk/checks_*.mk`) |
 
 Build outputs go to `build/`, which may be a link to a scratch disk. Each flow stage writes a
