@@ -318,6 +318,20 @@ if {[info exists ::env(HOLD_DRY_RUN)]} {
     exit
 }
 
+# Mend the top's nets that the threshold swap left over the slew limit
+# The swap mends a data net over the limit by giving its driver the SLVT flavour, which a slice's output
+# cannot take: the clean-checkout top's swap left cfg_rdata[126], from u_slice3's pin over 94 um to
+# _34046_/A, at 323.6 ps at SS on the extraction, and sign-off read the same 323.6 ps against its
+# 320 ps (release-2). Nets over 300 ps at the slow corner on this stage's extraction take repeaters from
+# the fenced repair of flow/mend.tcl, on estimated wires to 220 ps and at most 60 um apart, and are
+# legalized and routed again with the delay buffers. The repair reads estimated wires from here on.
+if {$level eq "condor_ftu"} {
+    source flow/mend.tcl
+    set before_mend [llength [$block getInsts]]
+    set mended [mend_data_nets {} 300 220 hold $out/reports/5_6_slew.rpt]
+    puts "hold: $mended nets over 300 ps of slew, [expr {[llength [$block getInsts]] - $before_mend}] repeaters added"
+}
+
 # With nothing to mend the layout and its extraction pass on as they are
 if {!$added && !$moved && !$removed && ![llength $resized] && $level ne "condor_ftu"} {
     write_db $out/5_6_hold.odb
@@ -469,6 +483,9 @@ write_db $out/5_6_hold.odb
 extract_corners $out/5_6_hold.spef
 set left [failing_endpoints 0.0]
 puts "5_6_hold: [dict size $left] endpoints with negative hold slack after extraction"
+if {$level eq "condor_ftu"} {
+    puts "5_6_hold: [dict size [slew_violators 320 $out/reports/5_6_hold_slew.rpt]] pins over 320 ps of slew at the slow corner after extraction"
+}
 report_clock_tree 5_6_hold
 report_corners 5_6_hold
 report_worst_paths 5_6_hold
