@@ -7,7 +7,7 @@ failure, which the Condor-FTU Specification now fixes, and two (R10 and R19)
 were answered without a change. The last column names the testbench run or the
 layout run that shows the outcome. Rows R28 to R35 come from a review of the
 rebuilt floorplan (taller and narrower slices, the egress SRAMs along the
-strip's south edge under a continuous routing band). Rows R36 to R52 come
+strip's south edge under a continuous routing band). Rows R36 to R53 come
 from reading sign-off's reports and the layouts of the rebuilt levels.
 Testbench runs are named as they are started, and layout runs by their record
 in ``runs/``.
@@ -586,3 +586,20 @@ in ``runs/``.
        takes up and routes again the nets of any markers left, twice at
        most. The cause of the missing access point itself is not known.
      - release-2: the clean-checkout top's hold stage on the same database
+   * - R53
+     - The clean-checkout top's sign-off (release-2) read one pin over the
+       slew limit: ``_34046_/A`` at 323.6 ps at SS against 320 ps, on
+       ``cfg_rdata[126]`` from ``u_slice3``'s pin over 94 um. The flow's
+       own extraction gave the same 323.6 ps after the threshold swap, which
+       mends a net over the limit only by giving its driver the SLVT flavour,
+       and a slice's output cannot take one. The routed-layout repair had
+       mended such nets on the routing stage's extraction, before the whole
+       top was routed again.
+     - serious
+     - The top's hold stage mends the nets still over 300 ps at SS on its
+       own extraction with the fenced repair of ``flow/mend.tcl`` (repeaters
+       to 220 ps on estimated wires, at most 60 um apart) and routes them
+       with its delay buffers; it reports the pins over 320 ps after its
+       extraction.
+     - release-3: 18 nets over 300 ps took 43 repeaters; 0 pins over
+       320 ps after extraction, 0 markers; electrical in the top's sign-off

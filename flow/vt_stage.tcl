@@ -24,10 +24,12 @@ report_corners 5_5_before
 # at the pin that broke it (64.1 ps at TT in slice-signoff-5)
 puts "vt: [swap_slow_clock_buffers 60] clock buffers to SLVT"
 swap_slew_drivers
-# The slice keeps 10 ps and the top 5 ps of setup margin for flat timing, which read the slice's
-# boundary paths 6.1 ps worse than either level alone (top-final-6 with slice-final-5). A late change
+# The slice keeps 10 ps and the top 12 ps of setup margin for flat timing, which read the slice's
+# boundary paths 6.1 ps worse than either level alone (top-final-6 with slice-final-5), and again
+# 6.1 ps worse on the clean-checkout top, whose 5 ps margin left u_slice0/fwd_tvalid_reg into
+# u_egress0.head_pending_reg at -1.0 ps flat against +5.1 ps at the top (release-3). A late change
 # sets its own margin (VT_MARGIN_PS), since every cell that it swaps counts against its 1% of changes.
-set margin [expr {[info exists ::env(VT_MARGIN_PS)] ? $::env(VT_MARGIN_PS) : ($level eq "flow_slice" ? 10.0 : 5.0)}]
+set margin [expr {[info exists ::env(VT_MARGIN_PS)] ? $::env(VT_MARGIN_PS) : ($level eq "flow_slice" ? 10.0 : 12.0)}]
 set swapped [swap_failing_paths 6 $margin]
 puts "vt: [dict size $swapped] cells to SLVT"
 puts "vt: [mend_hold_paths $swapped 6 20] cells to a slower flavour for hold"
