@@ -54,7 +54,9 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_STATUS := build/signoff/status
-SIGNOFF_STEPS := slice top own eco-slice eco-top eco-checks
+# The steps that wait on layouts come first, so that make starts both top layouts before the slices'
+# sign-off runs take its job slots
+SIGNOFF_STEPS := top eco-top own eco-checks slice eco-slice
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS)
