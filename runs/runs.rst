@@ -1749,12 +1749,34 @@ synthesis it is the cell area alone. A dash means that the stage does not give t
      - condor_ftu_route.rst
    * - release-1
      - both
-     - 76f25e6 / 160d911, b82eb1f to ec94a88
-     - make signoff THREADS=8 BACKEND_THREADS=8 in a clean clone under the build folder, brought forward with git between stages, in progress: the slice from synthesis to its views, its 6_final.v the same as slice-final-10's byte for byte, slack figures the same, view arcs within 0.01 ps, 5 filler cells more; the top through its routed-layout repair (5_3_eco: setup -20.9 ps, hold -11 ps), its threshold swap (+5.1 ps, hold -2.0 ps at FF) and a hold stage that left 30 router markers after a second routing pass for a scan pin without access point (u_egress2.h0_data[80]_reg); slice routing killed three times by the memory limit beside the development runs; no sign-off step yet
+     - 76f25e6 / 160d911, b82eb1f to 8b71670
+     - make signoff THREADS=8 BACKEND_THREADS=8 in a clean clone under the build folder, brought forward with git between stages: the slice from synthesis to its views, its 6_final.v the same as slice-final-10's byte for byte, slack figures the same, view arcs within 0.01 ps, 5 filler cells more; the top through its routed-layout repair (5_3_eco: setup -20.9 ps, hold -11 ps), its threshold swap (+5.1 ps, hold -2.0 ps at FF) and a hold stage that stopped on u_egress2.h0_data[80]_reg/SE without access point (DRT-1231) and left 30 router markers after its same-session second pass (R52); slice routing killed three times by the memory limit beside the development runs; stopped with the session, no sign-off step
      - +10.2 (slice)
      - 0.0
      - +5.0 (FF, slice)
      - -
-     - -
+     - 30 (top)
      - -
      - README.md
+   * - release-2
+     - both
+     - 76f25e6 / 160d911, 4d1c09a
+     - the same clone at 4d1c09a, make signoff THREADS=8 BACKEND_THREADS=8 ECO_THREADS=8 SIGNOFF_FLAGS=--release: the top's hold stage again, its register nets taken up before the first pass (90 delay buffers, 0 markers, setup +5.1 ps, hold +5.1 ps at FF), finish; the ECO on the clean-checkout slice (101 of 46,492 instances changed: 70 added, 29 removed; setup +9.7 ps); slice sign-off with the release bars SIGNOFF PASS (28 checks); the top's sign-off failed electrical on one pin, _34046_/A at 323.6 ps against 320 ps at SS, cfg_rdata[126] from u_slice3 (R53); stopped by hand after that to mend it, with the ECO'd top at its hold stage
+     - +5.1 (top)
+     - 0.0
+     - +5.1 (FF, top)
+     - -
+     - 0
+     - 120,989 (die)
+     - README.md
+   * - release-3
+     - both
+     - 76f25e6 / 160d911, f101136
+     - the same clone at f101136 (the top's hold stage mends slew): the top's hold stage took 43 repeaters on 18 nets over 300 ps, 0 pins over 320 ps, 0 markers; slice SIGNOFF PASS (28), ECO'd slice SIGNOFF PASS (29), top SIGNOFF PASS (29 checks, setup +5.1 ps, hold +5.1 ps, IR 1.85%, port skew 14.6 ps, clock slew 24.6 ps at TT), all with the release bars; own checks pass except flat timing: func SS setup -1.0 ps on u_slice0/fwd_tvalid_reg into u_egress0.head_pending_reg, 6.1 ps worse than the top alone (hold +1.8 ps at FF); the top's threshold swap now keeps 12 ps (196a304); stopped by hand during the ECO'd top's sign-off
+     - +5.1 (top), -1.0 (flat)
+     - -1.0 (flat)
+     - +5.1 (FF, top), +1.8 (FF, flat)
+     - -
+     - 0
+     - 120,989 (die)
+     - README.md, runs/checks/release3_flat_timing.txt
