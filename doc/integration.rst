@@ -200,8 +200,9 @@ What the register master must do
 --------------------------------
 
 - Keep the slave's ``ahb_hreadyout`` on the bus ``HREADY``. The slave holds it
-  low while its AHB reset is active and until the third ``hclk`` edge after
-  ``hresetn`` rises, so that a first transfer waits instead of being lost.
+  low while its AHB reset is active. It rises at the third ``hclk`` edge after
+  ``hresetn`` rises, or the fourth if its synchronizer resolves late, so that a
+  first transfer waits instead of being lost.
   This differs from the usual rule that a slave drives ``HREADYOUT`` high in
   reset, and it is harmless while every master on the bus is in reset too.
 - Expect ERROR for every transfer while the core is in reset or clearing,

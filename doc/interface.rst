@@ -371,7 +371,10 @@ appear.
 - A frame is sent whole, with no beat of another port between its first and
   last beat. Idle cycles may fall between its beats.
 - A port with a frame ready to send waits for at most one frame of each other
-  port.
+  port. A frame is ready to send once its verdict has reached the egress, its
+  last beat is stored and its port's earlier frames have left. Without
+  contention that is at most ten edges after the edge that accepts its last
+  beat.
 - Once ``emu_tvalid`` is high it stays high, with the beat unchanged, until
   ``emu_tready`` takes it.
 - Without contention, and with ``emu_tready`` high, the first beat of a passed
@@ -388,6 +391,7 @@ Slice south ports
 - A beat accepted at edge ``t`` is on ``fwd_`` in the cycle after edge
   ``t`` + 2, with ``fwd_tvalid`` high for that one cycle. Every accepted beat
   appears once, in order, with its own ``tkeep``, ``tlast`` and ``tuser``.
+  Bytes outside ``tkeep`` on a last beat are free on ``fwd_`` too.
 - ``fwd_room`` may change in any cycle. When it falls, ``mac_tready`` is low
   from the second edge after it at the latest and stays low while
   ``fwd_room`` is low.
@@ -423,7 +427,8 @@ The slave samples a transfer in its address phase when ``ahb_hsel``,
   transfer crosses to the ``clk`` domain and holds ``ahb_hreadyout`` low
   meanwhile, for at most 24 ``hclk`` cycles including the return to idle of
   the transfer before it.
-- A transfer of any other size ends with ERROR without crossing.
+- A transfer of any other size ends at once with the two-cycle ERROR
+  response, without crossing.
 - IDLE and BUSY get a zero-wait OKAY.
 - ``ahb_haddr[1:0]``, ``ahb_hburst`` and ``ahb_hprot`` are ignored, and a
   burst is performed as single transfers.
@@ -533,7 +538,9 @@ All top registers are in the ``clk`` domain and are reset by ``rst_n``.
 An access is performed only when the core is ready, so STATUS[0] reads 1 in
 every read that ends with OKAY. Each frame that leaves an egress buffer is
 counted in exactly one PORT_COUNT of its port, the first that applies in the
-order verdict error, dropped by verdict, bad, oversize, sent.
+order verdict error, dropped by verdict, bad, oversize, sent. A frame is
+counted as sent when its last beat leaves the store for the merge, which can be
+before that beat shows on ``emu_`` while the bridge stalls.
 
 
 Slice registers
@@ -720,8 +727,8 @@ Where requests meet
      - The update has the SRAM edges it needs and is never delayed. The read
        takes the next free edge and returns the row with every update whose
        write came before that edge. Whether a frame racing the read is
-       included is free. Once traffic stops, every count is complete within
-       64 cycles of the later of the last verdict and the last ``tlast``.
+       included is free. Each update is written within 64 cycles of the later
+       of its frame's verdict and ``tlast``, even while frames flow.
    * - Reads of STATS words of one row
      - Word 0 reads the row afresh and latches it. Words 1 to 7 return the
        latch, even if updates have changed the row since, and whichever row's
@@ -789,9 +796,10 @@ Where requests meet
        Which port goes first among ports that become ready in the same few
        cycles is free, within the bound of one frame per other port.
    * - A pressure change with frames in flight
-     - A slice uses the level that it registered at each frame's E8 edge and
-       at each refill tick. For frames within a few cycles of the change the
-       level used is free.
+     - A slice registers ``prs_level``, so a frame uses the level that the top
+       drove two edges before its E8 edge, and a refill the level driven three
+       edges before the edge at which it raises the levels. A PRS_FORCE write
+       changes the driven level one edge after it takes effect.
    * - Reads of counters that change (PORT_COUNT, ACCEPT_COUNT, CLASS_LEVEL,
        NOW)
      - The value is taken at one edge while the transfer is under way. Its
@@ -802,9 +810,9 @@ Resets at the ports
 ===================
 
 Each reset is asserted at the second or third edge of its clock after its pin
-falls, and ends at the third edge after its pin rises. No port accepts a
-transfer while the logic behind it is in reset. The minimum reset lengths are
-given in the Condor-FTU Specification, section Resets.
+falls, and ends at the second or third edge after its pin rises. No port
+accepts a transfer while the logic behind it is in reset. The minimum reset
+lengths are given in the Condor-FTU Specification, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -834,15 +842,16 @@ given in the Condor-FTU Specification, section Resets.
    * - ``ahb_`` (``rst_n``)
      - A transfer whose address phase is sampled at least 4 ``clk`` cycles
        after the pin falls ends with ERROR.
-     - A transfer sampled up to 256 ``clk`` cycles after the pin rises ends
+     - A transfer sampled up to 240 ``clk`` cycles after the pin rises ends
        with ERROR. One sampled 272 or more cycles after it is performed. For
        one between, either outcome is allowed.
    * - ``ahb_`` (``hresetn``)
      - From the third ``hclk`` edge after the pin falls at the latest,
        ``ahb_hreadyout`` is low, ``ahb_hresp`` is OKAY and ``ahb_hrdata`` is
        0, so no address phase is taken and no transfer is performed.
-     - ``ahb_hreadyout`` rises at the edge after the reset ends. An address
-       phase that the master drives as the pin rises waits until then and is
-       performed. The data path has run on throughout with its last settings.
+     - ``ahb_hreadyout`` rises at the third ``hclk`` edge after the pin rises,
+       or the fourth if its synchronizer resolves late. An address phase that
+       the master drives as the pin rises waits until then and is performed.
+       The data path has run on throughout with its last settings.
 
 In ``shift``, ``test_mode`` holds every synchronized reset inactive.

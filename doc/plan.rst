@@ -122,7 +122,7 @@ AHB crossing have no reset. They follow their inputs whenever their clock runs.
 
 The synchronized reset rises at the second or third edge after its pin falls,
 and falls at the second or third edge after its pin rises. A reset therefore
-ends, for everything that its ports see, at the third edge of its clock after
+ends, for everything that its ports see, by the third edge of its clock after
 the pin rises. No port accepts a transfer while the logic behind it is in
 reset. What each port does during and after each reset is given in the
 Condor-FTU Interface, section Resets at the ports.
@@ -143,9 +143,9 @@ counted like any other.
 When its synchronized reset ends, each slice clears its four flow-table SRAMs
 (256 addresses) and its stats SRAM (64 rows) in 256 cycles. ``mac_tready``
 stays low through the reset and the clear. The top counts the core as clearing
-for 264 cycles after its own synchronized reset ends. That covers the 256
-cycles of the slices with eight to spare for the edge of spread between the
-five synchronizers and for the slices' registered answers.
+for 256 cycles after its own synchronized reset ends, as each slice does. A
+slice access reaches ``cfg_sel`` two edges after the core admits it, which
+covers the edge of spread between the synchronizers.
 
 The ``hclk`` side keeps running. The core side of the crossing has no reset,
 and it answers every request that it sees during the reset or the clear with
@@ -584,8 +584,9 @@ Time base and wrap bound
 ------------------------
 
 ``now`` is a 16-bit count of ticks, one tick every ``TIME_PRESCALE`` + 1
-cycles. The prescaler restarts at 0 when it ticks, and it ticks at once if a
-write makes ``TIME_PRESCALE`` smaller than its count. The age of an entry is
+cycles. The prescaler restarts at 0 when it ticks, and ``now`` rises one edge
+after the prescaler restarts. A write that makes ``TIME_PRESCALE`` smaller than
+the prescaler's count restarts it at the next edge. The age of an entry is
 ``(now - last_seen) mod 65536``. A valid entry is expired when its age exceeds
 its timeout, ``CLOSE_TIMEOUT`` if closing and ``FLOW_TIMEOUT`` otherwise.
 
@@ -601,7 +602,8 @@ stamp can wrap. With the sweeper disabled an entry that nobody visits for
 Lookup
 ------
 
-A lookup that accesses the table reads its bucket at E5.
+A lookup that accesses the table reads its bucket at E5. The ages and the
+stored ``last_seen`` both use ``now`` as sampled at the slot's E5 edge.
 
 - A hit is a valid, unexpired way whose signature equals the frame's. If more
   than one way matches, the lowest-numbered is the hit. A hit sets
@@ -625,9 +627,11 @@ Selection
 
 Selection is decided in the flow table, so that the frame three cycles behind
 already sees it. A new flow is selected when it is inserted and its class's
-session bucket, read at E5, holds a token. The token is taken at E7 and the
-entry is written with its selected bit set. The next slot reads the session
-level at its E5, which is the E8 edge of this slot, so it sees the take.
+session bucket holds a token. The check sees the session level as it stands
+after the E5 edge, including a refill that lands at that edge. The token is
+taken at E7 and the entry is written with its selected bit set. The next slot
+reads the session level at its E5, which is the E8 edge of this slot, so it
+sees the take.
 
 Sweeper
 -------
@@ -668,7 +672,8 @@ The verdict is registered at E8. The first rule that applies decides it.
    passes.
 4. At pressure level 3 the frame is dropped.
 5. The frame passes and takes one packet token if its class's packet bucket
-   holds one, and is dropped otherwise.
+   holds one, and is dropped otherwise. The rule sees the packet level as it
+   stands after the E7 edge, including a refill that lands at that edge.
 
 Only rule 5 takes a packet token. A frame that does not access the table (a
 runt or a non-IP frame) is never selected.
@@ -679,7 +684,8 @@ Token buckets
 Each class has a packet bucket and a session bucket. Each is a 16-bit level
 with a 16-bit depth and an 8-bit rate. Every ``REFILL_PRESCALE`` + 1 cycles (a
 refill tick, with the same restart rule as the time prescaler) each level rises
-by the amount below, saturating at its depth.
+by the amount below, saturating at its depth. The levels rise two edges after
+the refill prescaler restarts.
 
 .. list-table::
    :header-rows: 1
@@ -870,15 +876,19 @@ Consumption meter
 -----------------
 
 ``OCC`` is the registered sum of the beats stored in the four egress stores
-(0 to 512). An occupancy level ``L`` rises from ``k`` to ``k`` + 1 when
-``OCC >= UP(k+1)``, and falls from ``k`` to ``k`` - 1 when
-``OCC + HYST < UP(k)``, with ``UP(0) = 0``. It moves at most one step per
-cycle, and the rise is checked first. Every 1,024 cycles the number of beats
-that the bridge took (``emu_tvalid`` and ``emu_tready`` both high) in that
-window is latched into ``ACCEPT_COUNT``, and ``slow`` is set until the next
-window's end if ``ACCEPT_COUNT < RATE_MIN`` and ``OCC`` > 0 at that moment.
-The level sent to the slices is the forced level when ``PRS_FORCE`` enables it,
-and otherwise ``min(3, L + slow)``, from a flip-flop.
+(0 to 512). Each beat of a frame counts until the frame's last beat leaves the
+store for the merge, whose output and skid registers hold up to two beats. A
+two-beat frame held there behind a stalled bridge therefore no longer counts.
+An occupancy level ``L`` rises from ``k`` to ``k`` + 1 when ``OCC >= UP(k+1)``,
+and falls from ``k`` to ``k`` - 1 when ``OCC + HYST < UP(k)``, with
+``UP(0) = 0``. It moves at most one step per cycle, and the rise is checked
+first. Every 1,024 cycles the number of beats that the bridge took
+(``emu_tvalid`` and ``emu_tready`` both high) in that window is latched into
+``ACCEPT_COUNT``, and ``slow`` is set until the next window's end if
+``ACCEPT_COUNT < RATE_MIN`` and ``OCC`` > 0 at that moment. The windows are
+counted from the end of the core reset. The level sent to the slices is the
+forced level when ``PRS_FORCE`` enables it, and otherwise ``min(3, L + slow)``,
+from a flip-flop.
 
 Egress buffer
 -------------
@@ -917,18 +927,19 @@ Each frame that leaves the buffer is counted in exactly one of its five
 counters, the first that applies in this order: verdict error, dropped by
 verdict, bad (``tuser``), oversize, passed. A frame that the slice passed but
 the egress discarded is therefore counted both in the slice's pass column and
-in the top's bad or oversize counter, and the passed counter equals the frames
+in the top's bad or oversize counter, and every frame in the passed counter is
 sent on ``emu_``.
 
 Stream merge
 ------------
 
-The merge is one output register stage at the ``emu_`` pins. The four head
-registers drive one AND-OR bus, each gated by its grant. The merge is
-packet-atomic and round robin: after a frame of port ``p`` it offers ports
-``p`` + 1, ``p`` + 2, ``p`` + 3 and ``p`` in that order, starting from port 0
-after reset. ``emu_tdest`` carries the port number. Beats of one frame may have
-idle cycles between them.
+The merge is one output register stage at the ``emu_`` pins, with a skid
+register that holds a beat taken from the head bus while the bridge stalls.
+The four head registers drive one AND-OR bus, each gated by its grant. The
+merge is packet-atomic and round robin: after a frame of port ``p`` it offers
+ports ``p`` + 1, ``p`` + 2, ``p`` + 3 and ``p`` in that order, starting from
+port 0 after reset. ``emu_tdest`` carries the port number. Beats of one frame
+may have idle cycles between them.
 
 
 Memories
