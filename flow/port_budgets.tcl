@@ -164,6 +164,29 @@ foreach group $groups {
     puts $report [format "%-14s%s" $group [join [lmap inst $slices {format %10.1f [dict get $worst $inst]}] ""]]
 }
 
+# Derive each bus's budget from its worst bit over the four instances, rounded up to 10 ps
+# These figures were frozen into the slice's constraints once; the columns against the frozen
+# budgets above show whether the placed top still keeps within them.
+set buses {}
+foreach group $groups {
+    foreach row [dict get $results $group] {
+        lassign $row margin budget measured inst name
+        set bus [regsub {\[\d+\]$} $name {}]
+        set direction [expr {[string match *outputs $group] || $group eq "mac_tready" ? "out" : "in"}]
+        if {![dict exists $buses $bus] || $measured > [lindex [dict get $buses $bus] 1]} {
+            dict set buses $bus [list $direction $measured $budget $inst/$name]
+        }
+    }
+}
+puts $report "\nBudget of each bus from its worst bit over the four instances (ps)"
+puts $report [format "%-12s %-4s %8s %8s %8s  %s" bus dir measured derived frozen "worst bit"]
+foreach bus [lsort [dict keys $buses]] {
+    lassign [dict get $buses $bus] direction measured budget worst
+    set derived [expr {int(ceil($measured / 10.0)) * 10}]
+    puts $report [format "%-12s %-4s %8.1f %8d %8.0f  %s" $bus $direction $measured $derived $budget $worst]
+    puts "budgets: bus $bus $direction measured [format %.1f $measured] derived $derived frozen [format %.0f $budget] at $worst"
+}
+
 # Write the heaviest load and the slowest input edge that the top puts on the pins
 puts $report "\nLoad on outputs (fF) and slew at inputs (ps); the slice's constraints assume $slice_load fF and a $slice_driver driver"
 foreach group $groups {
