@@ -62,16 +62,33 @@ flat-timing-eco:
 clock-tree-eco:
 	$(MAKE) clock-tree $(ECO_CHECKS)
 
+# Utilization and SLVT share of the ECO'd slice and the top with it
+.PHONY: utilization-eco slvt-share-eco
+utilization-eco:
+	$(MAKE) utilization CHECKS_BUILD=build/checks_eco UTILIZATION_ODB_flow_slice=$(ECO_LAYOUT_OUT)/6_final.odb \
+	    UTILIZATION_ODB_condor_ftu=$(ECO_TOP_OUT)/6_final.odb UTILIZATION_SYNTH_flow_slice=$(ECO_SYNTH_OUT)/1_synth.v
+
+slvt-share-eco:
+	$(MAKE) slvt-share SLVT_NETLIST=$(SIGNOFF_OUT)/%_eco/layout/final.v
+
 # Clock insertion, skew and slew of both levels
 clock-tree:
 	$(call flat_sessions,clock,checks/clock_tree.tcl,$(CLOCK_MODES),$(CLOCK_CORNERS))
 
 # Utilization of each level against its starting target
+# UTILIZATION_ODB_LEVEL and UTILIZATION_SYNTH_LEVEL name one level's files apart from the patterns.
+utilization_odb = $(or $(UTILIZATION_ODB_$(1)),$(subst %,$(1),$(UTILIZATION_ODB)))
+utilization_synth = $(or $(UTILIZATION_SYNTH_$(1)),$(subst %,$(1),$(UTILIZATION_SYNTH)))
+
 utilization:
 	@mkdir -p $(CHECKS_BUILD)/utilization
 	@failed=0; for level in $(LAYOUT_LEVELS); do \
 	    log=$(CHECKS_BUILD)/utilization/$$level.log; \
-	    LEVEL=$$level UTILIZATION_ODB=$(subst %,$$level,$(UTILIZATION_ODB)) UTILIZATION_SYNTH=$(subst %,$$level,$(UTILIZATION_SYNTH)) \
+	    case $$level in \
+	    flow_slice) odb=$(call utilization_odb,flow_slice); synth=$(call utilization_synth,flow_slice);; \
+	    *) odb=$(call utilization_odb,condor_ftu); synth=$(call utilization_synth,condor_ftu);; \
+	    esac; \
+	    LEVEL=$$level UTILIZATION_ODB=$$odb UTILIZATION_SYNTH=$$synth \
 	    openroad -exit -no_init -threads $(CHECKS_THREADS) checks/utilization.tcl 2>&1 | tee $$log | grep -E '^utilization: '; \
 	    status=$${PIPESTATUS[0]}; \
 	    grep -Eq '^utilization: (PASS|FAIL)' $$log || echo "utilization: FAIL $$level printed no result (status $$status), see $$log"; \

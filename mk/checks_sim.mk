@@ -5,6 +5,7 @@ TOP_NETLIST ?= build/flow/condor_ftu/6_final.v
 CHECKS_PYTHON ?= python3
 
 .PHONY: scan-flush-slice scan-flush-top xcheck-slice xcheck-top checks-selftest-sim
+.PHONY: scan-flush-eco-slice scan-flush-eco-top xcheck-eco-slice xcheck-eco-top
 
 # Shift a pattern through every chain of each level
 scan-flush-slice:
@@ -23,6 +24,26 @@ xcheck-slice:
 xcheck-top:
 	$(CHECKS_PYTHON) checks/reset_xcheck.py --level top --slice-netlist $(SLICE_NETLIST) --top-netlist $(TOP_NETLIST) \
 	    --build build/checks/reset_xcheck/top
+
+# The same checks on the ECO'd slice and the top finished with it
+ECO_SLICE_NETLIST ?= $(ECO_LAYOUT_OUT)/6_final.v
+ECO_TOP_NETLIST ?= $(ECO_TOP_OUT)/6_final.v
+
+scan-flush-eco-slice:
+	$(CHECKS_PYTHON) checks/scan_flush.py --level slice --slice-netlist $(ECO_SLICE_NETLIST) \
+	    --build build/checks_eco/scan_flush/slice
+
+scan-flush-eco-top:
+	$(CHECKS_PYTHON) checks/scan_flush.py --level top --slice-netlist $(ECO_SLICE_NETLIST) --top-netlist $(ECO_TOP_NETLIST) \
+	    --build build/checks_eco/scan_flush/top
+
+xcheck-eco-slice:
+	$(CHECKS_PYTHON) checks/reset_xcheck.py --level slice --slice-netlist $(ECO_SLICE_NETLIST) \
+	    --build build/checks_eco/reset_xcheck/slice
+
+xcheck-eco-top:
+	$(CHECKS_PYTHON) checks/reset_xcheck.py --level top --slice-netlist $(ECO_SLICE_NETLIST) --top-netlist $(ECO_TOP_NETLIST) \
+	    --build build/checks_eco/reset_xcheck/top
 
 # Feed both checks broken copies of the slice netlist; each copy must fail
 checks-selftest-sim:

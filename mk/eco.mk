@@ -202,13 +202,13 @@ $(ECO_TOP_OUT)/6_final.gds: $(ECO_TOP_OUT)/5_6_hold.odb flow/finish.tcl flow/tid
 
 $(ECO_TOP_OUT)/6_final.odb $(ECO_TOP_OUT)/6_final.spef $(ECO_TOP_OUT)/6_final.v: $(ECO_TOP_OUT)/6_final.gds ;
 
-# The late change: the ECO'd slice, then the top with it, then flat timing and the clock check on both
+# The late change: the ECO'd slice, then the top with it, then the project's own checks on both
 .PHONY: signoff-eco signoff-eco-slice signoff-eco-top
 signoff-eco:
 	status=0; \
 	$(MAKE) signoff-eco-slice || status=1; \
 	$(MAKE) signoff-eco-top || status=1; \
-	$(MAKE) -k flat-timing-eco clock-tree-eco || status=1; \
+	$(MAKE) -k own-checks-eco || status=1; \
 	exit $$status
 
 signoff-eco-slice: $(ECO_LAYOUT_OUT)/6_final.gds $(ECO_SLICE_VIEW_FILES)
@@ -225,4 +225,9 @@ signoff-step-eco-top: $(ECO_TOP_OUT)/6_final.gds $(TOP_BUILD)/6_final.gds signof
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/condor_ftu_eco.toml; echo $$? > $(SIGNOFF_STATUS)/eco-top
 
 signoff-step-eco-checks: signoff-step-eco-top
-	$(MAKE) -k flat-timing-eco clock-tree-eco; echo $$? > $(SIGNOFF_STATUS)/eco-checks
+	$(MAKE) -k own-checks-eco; echo $$? > $(SIGNOFF_STATUS)/eco-checks
+
+# The project's own checks on the ECO'd slice and the top with it
+.PHONY: own-checks-eco
+own-checks-eco: flat-timing-eco clock-tree-eco utilization-eco slvt-share-eco scan-flush-eco-slice scan-flush-eco-top \
+  xcheck-eco-slice xcheck-eco-top
