@@ -324,7 +324,8 @@ foreach gate $eco_gates {
 }
 
 # Build the new registers from spare scan flops or new ones, clocked from the nearest register that reads them
-# Scan input and enable stay tied low, so that the register always loads D and stays off the chains.
+# Each new register joins the chain just ahead of that neighbour, which keeps the chain on one clock
+# and adds one inversion, since the scan flops have only QN.
 foreach flop $eco_flops {
     lassign $flop name master inputs near
     set point [dict get $flop_places $name]
@@ -332,10 +333,6 @@ foreach flop $eco_flops {
     set inst [take_spare SDFH $point]
     if {$inst ne "NULL"} {
         lappend used_spares $inst
-        set tie [[[$block findInst [regsub {_flop_\d+$} [$inst getName] {}]_tielo] findITerm L] getNet]
-        if {$tie eq "NULL"} {
-            error "eco: the tie cell of [$inst getName] has no net"
-        }
         # Give the spare the register's name, by which equivalence matches registers
         puts "eco: spare [$inst getName] becomes register $name"
         dict set renamed $name [$inst getName]
@@ -343,7 +340,6 @@ foreach flop $eco_flops {
     } else {
         set inst [add_cell $name SDFHx${size}_ASAP7_75t_$flavour $point]
         lappend added $inst
-        set tie [tie_net 0 $point ${name}_tielo]
     }
     set nearest NULL
     set nearest_distance 0
@@ -362,10 +358,34 @@ foreach flop $eco_flops {
     [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
     [$inst findITerm D] connect [reference_net [lindex $inputs 1]]
     [$inst findITerm QN] connect [dict get $new_nets ${name}_qn]
-    foreach pin {SE SI} {
-        [$inst findITerm $pin] connect $tie
-    }
     puts "eco: register $name clocked with [$nearest getName]"
+
+    # Stitch the register into the chain ahead of its neighbour
+    set next_in [$nearest findITerm SI]
+    set next_enable [$nearest findITerm SE]
+    set chain_net [expr {$next_in eq "NULL" ? "NULL" : [$next_in getNet]}]
+    set chain_driver ""
+    if {$chain_net ne "NULL"} {
+        if {[llength [$chain_net getBTerms]]} {
+            set chain_driver port
+        }
+        foreach term [$chain_net getITerms] {
+            if {[$term isOutputSignal]} {
+                set chain_driver [[[$term getInst] getMaster] getName]
+            }
+        }
+    }
+    if {$chain_driver eq "" || [string match TIE* $chain_driver]} {
+        error "eco: [$nearest getName] is on no scan chain, so $name cannot join one there"
+    }
+    foreach pin {SE SI} {
+        [$inst findITerm $pin] disconnect
+    }
+    [$inst findITerm SI] connect $chain_net
+    [$inst findITerm SE] connect [$next_enable getNet]
+    $next_in disconnect
+    $next_in connect [dict get $new_nets ${name}_qn]
+    puts "eco: register $name stitched between [$chain_net getName] and [$nearest getName]/SI"
 }
 
 # Reconnect the changed registers and keep their old nets for the sweep
