@@ -66,13 +66,15 @@ is held to 3% per rail, 1% in the slices and 2% at the top.
 Hand-off views
 ==============
 
-``make handoff`` collects the hand-off views of both levels and of the slice
-after the PTP change in ``build/handoff/``. Every view follows its level's
-final GDS, so from a clean checkout the target runs the whole flow of both
-levels first. ``make handoff-slice``, ``make handoff-top`` and ``make
-handoff-eco`` build one folder each. Every folder holds the same set of
-files, named after the cell (``LEVEL`` below is ``flow_slice`` or
-``condor_ftu``).
+``make handoff`` collects the design that ships in ``build/handoff/``: the
+slice after the PTP change and the top with that slice in all four instances,
+both as signed off (``signoff/flow_slice_eco.toml`` and
+``signoff/condor_ftu_eco.toml``), and the flat timing reports of the pair.
+Run ``make signoff`` first, since the target copies the ECO'd layouts and the
+flat timing reports and stops with the names of any that are missing. ``make
+handoff-slice``, ``make handoff-top`` and ``make handoff-flat`` build one
+folder each. The two level folders hold the same set of files, named after the
+cell (``LEVEL`` below is ``flow_slice`` or ``condor_ftu``).
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +96,8 @@ files, named after the cell (``LEVEL`` below is ``flow_slice`` or
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - parasitics of the final layout
    * - ``LEVEL.sdc``, ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - constraints, as in ``constraints/``
+     - constraints, as in ``constraints/``. The slice's file holds the port
+       budgets.
 
 .. list-table::
    :header-rows: 1
@@ -103,26 +106,22 @@ files, named after the cell (``LEVEL`` below is ``flow_slice`` or
    * - Folder
      - Source
    * - ``build/handoff/flow_slice/``
-     - the slice's final layout and its views in
-       ``build/flow/flow_slice/views/``
+     - the ECO'd slice's final layout (``build/eco/layout/build/flow/flow_slice``)
    * - ``build/handoff/condor_ftu/``
-     - the top's final layout, timed on the final slice views
-   * - ``build/handoff/flow_slice_eco/``
-     - the ECO'd slice's final layout in ``ECO_SLICE_BUILD``
-       (``build/eco/layout/build/flow/flow_slice`` by default, where ``make
-       ptp-final-slice`` writes it), with files named
-       ``flow_slice``
+     - the top's final layout with the ECO'd slice
+       (``build/eco/top/build/flow/condor_ftu``), timed on the ECO'd slice's
+       views, with the ECO'd slice's GDS merged into its own
+   * - ``build/handoff/flat_timing/``
+     - path reports (``MODE_CORNER.rpt``) and summaries (``MODE_CORNER.txt``)
+       of flat timing of that pair, in ``func`` and ``shift`` at SS and FF
 
-The ECO'd slice is built by its own stage, which ``make handoff`` does not
-run. When its folder lacks any of ``6_final.gds``, ``.odb``, ``.spef`` and
-``.v``, the target fails with an error that names the missing files, and the
-two levels' folders are collected before it. Set ``ECO_SLICE_BUILD`` on the
-command line if that stage writes elsewhere. Note that the top's GDS and
-Liberty are built on the frozen slice's views. The ECO keeps the slice's
-outline and pins, but the top's files still contain the frozen slice.
+``make handoff`` ends with ``make handoff-check`` (``checks/handoff_check.py``),
+which fails unless both sign-off runs passed, each GDS and SPEF equals the file
+that its sign-off run read, and each netlist holds exactly the cells of the
+netlist that sign-off wrote from that layout. The frozen slice and the top
+built on it are signed off too, but they are not handed over.
 
-Each Liberty file is written by ``flow/handoff.tcl`` (``flow/views.tcl`` for
-the frozen slice) in an OpenROAD session with that corner alone, on the
+Each Liberty file is written by ``flow/handoff.tcl`` in an OpenROAD session with that corner alone, on the
 level's final database and SPEF with propagated clocks. The constraints are
 the level's SDC without port drivers, which the model would otherwise count
 into every arc, and without case analysis, so ``scan_en`` and ``test_mode``

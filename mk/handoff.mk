@@ -4,17 +4,20 @@ HANDOFF := build/handoff
 HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_SLICE := $(HANDOFF)/flow_slice
 HANDOFF_TOP := $(HANDOFF)/condor_ftu
-HANDOFF_ECO := $(HANDOFF)/flow_slice_eco
+HANDOFF_FLAT := $(HANDOFF)/flat_timing
 
-# The ECO'd slice comes from make ptp-final-slice, outside these rules
-ECO_SLICE_BUILD ?= $(ECO_LAYOUT_OUT)
+# The design that ships is the ECO'd slice and the top finished with it in all four instances
+HANDOFF_SLICE_SOURCE ?= $(ECO_LAYOUT_OUT)
+HANDOFF_TOP_SOURCE ?= $(ECO_TOP_OUT)
+HANDOFF_SLICE_VIEWS ?= $(ECO_SLICE_VIEWS)
+HANDOFF_FLAT_SOURCE ?= build/checks_eco/flat
 
 # Files of one hand-off folder: the folder, then the cell name
 handoff_files = $(addprefix $(1)/$(2),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) \
   $(foreach corner,SS TT FF,_$(corner).spef) .sdc _func.sdc _shift.sdc)
 HANDOFF_SLICE_FILES := $(call handoff_files,$(HANDOFF_SLICE),flow_slice)
 HANDOFF_TOP_FILES := $(call handoff_files,$(HANDOFF_TOP),condor_ftu)
-HANDOFF_ECO_FILES := $(call handoff_files,$(HANDOFF_ECO),flow_slice)
+HANDOFF_FLAT_FILES := $(foreach mode,func shift,$(foreach corner,slow fast,$(addprefix $(HANDOFF_FLAT)/$(mode)_$(corner),.rpt .txt)))
 
 # Write a level's timing view at one corner, and its LEF in the slow corner's session
 # Arguments: level, build folder, hand-off folder, corner
@@ -22,7 +25,7 @@ define handoff_views
 	@mkdir -p $(3) $(HANDOFF)/logs
 	@echo "handoff: $(notdir $(3)) $(4) view"
 	set -o pipefail; LEVEL=$(1) CORNERS=$(4) THREADS=$(HANDOFF_THREADS) HANDOFF_SOURCE=$(2) HANDOFF_DIR=$(3) VT_LIST="$(SLICE_VT)" \
-	SLICE_VIEWS=$(SLICE_VIEW_DIR) openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff.tcl 2>&1 \
+	SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff.tcl 2>&1 \
 	    | tee $(HANDOFF)/logs/$(notdir $(3))_$(4).log | { grep -E '^(handoff|Error|\[ERROR)' || true; }
 endef
 
@@ -32,82 +35,82 @@ define copy_file
 	cp $(1) $@
 endef
 
-.PHONY: handoff handoff-slice handoff-top handoff-eco handoff-eco-source
+.PHONY: handoff handoff-slice handoff-top handoff-flat handoff-source handoff-check handoff-check-selftest
 
-handoff: handoff-slice handoff-top handoff-eco
+handoff: handoff-slice handoff-top handoff-flat
+	$(MAKE) handoff-check
 
 handoff-slice: $(HANDOFF_SLICE_FILES)
-	@echo "handoff: $(HANDOFF_SLICE) holds $(words $(HANDOFF_SLICE_FILES)) files"
+	@echo "handoff: $(HANDOFF_SLICE) holds $(words $(HANDOFF_SLICE_FILES)) files, from $(HANDOFF_SLICE_SOURCE)"
 
 handoff-top: $(HANDOFF_TOP_FILES)
-	@echo "handoff: $(HANDOFF_TOP) holds $(words $(HANDOFF_TOP_FILES)) files"
+	@echo "handoff: $(HANDOFF_TOP) holds $(words $(HANDOFF_TOP_FILES)) files, from $(HANDOFF_TOP_SOURCE)"
 
-handoff-eco: handoff-eco-source $(HANDOFF_ECO_FILES)
-	@echo "handoff: $(HANDOFF_ECO) holds $(words $(HANDOFF_ECO_FILES)) files, from $(ECO_SLICE_BUILD)"
+handoff-flat: $(HANDOFF_FLAT_FILES)
+	@echo "handoff: $(HANDOFF_FLAT) holds $(words $(HANDOFF_FLAT_FILES)) files, from $(HANDOFF_FLAT_SOURCE)"
 
-# Slice: the views of its view stage, the layout files of its finish stage
-# The layout files follow the GDS, which the finish stage writes after the database and netlist.
-$(HANDOFF_SLICE)/flow_slice_%.lib: $(SLICE_VIEW_DIR)/flow_slice_%.lib
-	$(call copy_file,$<)
+# Stop every rule at once when a layout or report that the hand-off copies is missing
+handoff-source:
+	@missing=""; for file in $(addprefix $(HANDOFF_SLICE_SOURCE)/6_final,.gds .odb .spef .v) \
+	    $(addprefix $(HANDOFF_TOP_SOURCE)/6_final,.gds .odb .spef .v) $(addprefix $(HANDOFF_FLAT_SOURCE)/,$(notdir $(HANDOFF_FLAT_FILES))); do \
+	    test -f $$file || missing="$$missing $$file"; \
+	done; \
+	if [ -n "$$missing" ]; then \
+	    echo "handoff: missing$$missing; build the ECO'd pair and run make flat-timing-eco first" >&2; \
+	    exit 1; \
+	fi
 
-$(HANDOFF_SLICE)/flow_slice.lef: $(SLICE_VIEW_DIR)/flow_slice.lef
-	$(call copy_file,$<)
+# Slice: its views and layout files from the ECO'd slice's own folder, under the slice's cell name
+$(HANDOFF_SLICE)/flow_slice_%.lib: $(wildcard $(HANDOFF_SLICE_SOURCE)/6_final.gds) flow/handoff.tcl $(BACKEND_COMMON) | handoff-source
+	$(call handoff_views,flow_slice,$(HANDOFF_SLICE_SOURCE),$(HANDOFF_SLICE),$*)
 
-$(HANDOFF_SLICE)/flow_slice.gds: $(SLICE_BUILD)/6_final.gds
-	$(call copy_file,$<)
+$(HANDOFF_SLICE)/flow_slice.lef: $(HANDOFF_SLICE)/flow_slice_slow.lib | handoff-source ;
 
-$(HANDOFF_SLICE)/flow_slice.v: $(SLICE_BUILD)/6_final.gds
-	$(call copy_file,$(SLICE_BUILD)/6_final.v)
+$(HANDOFF_SLICE)/flow_slice.gds: $(wildcard $(HANDOFF_SLICE_SOURCE)/6_final.gds) | handoff-source
+	$(call copy_file,$(HANDOFF_SLICE_SOURCE)/6_final.gds)
 
-$(HANDOFF_SLICE)/flow_slice_%.spef: $(SLICE_BUILD)/6_final.gds
-	$(call copy_file,$(SLICE_BUILD)/6_final.spef)
+$(HANDOFF_SLICE)/flow_slice.v: $(wildcard $(HANDOFF_SLICE_SOURCE)/6_final.gds) | handoff-source
+	$(call copy_file,$(HANDOFF_SLICE_SOURCE)/6_final.v)
+
+$(HANDOFF_SLICE)/flow_slice_%.spef: $(wildcard $(HANDOFF_SLICE_SOURCE)/6_final.gds) | handoff-source
+	$(call copy_file,$(HANDOFF_SLICE_SOURCE)/6_final.spef)
 
 $(HANDOFF_SLICE)/%.sdc: constraints/%.sdc
 	$(call copy_file,$<)
 
-# Top: its views on the final slice views, one corner a session
-$(HANDOFF_TOP)/condor_ftu_%.lib: $(TOP_BUILD)/6_final.gds flow/handoff.tcl $(SLICE_FINAL_VIEWS) $(SLICE_VIEW_DIR)/flow_slice.lef \
-  $(TOP_BACKEND_COMMON)
-	$(call handoff_views,condor_ftu,$(TOP_BUILD),$(HANDOFF_TOP),$*)
+# Top: its views on the ECO'd slice's views, one corner a session; its GDS holds the ECO'd slice
+$(HANDOFF_TOP)/condor_ftu_%.lib: $(wildcard $(HANDOFF_TOP_SOURCE)/6_final.gds) flow/handoff.tcl $(TOP_BACKEND_COMMON) | handoff-source
+	$(call handoff_views,condor_ftu,$(HANDOFF_TOP_SOURCE),$(HANDOFF_TOP),$*)
 
-$(HANDOFF_TOP)/condor_ftu.lef: $(HANDOFF_TOP)/condor_ftu_slow.lib ;
+$(HANDOFF_TOP)/condor_ftu.lef: $(HANDOFF_TOP)/condor_ftu_slow.lib | handoff-source ;
 
-$(HANDOFF_TOP)/condor_ftu.gds: $(TOP_BUILD)/6_final.gds
-	$(call copy_file,$<)
+$(HANDOFF_TOP)/condor_ftu.gds: $(wildcard $(HANDOFF_TOP_SOURCE)/6_final.gds) | handoff-source
+	$(call copy_file,$(HANDOFF_TOP_SOURCE)/6_final.gds)
 
-$(HANDOFF_TOP)/condor_ftu.v: $(TOP_BUILD)/6_final.gds
-	$(call copy_file,$(TOP_BUILD)/6_final.v)
+$(HANDOFF_TOP)/condor_ftu.v: $(wildcard $(HANDOFF_TOP_SOURCE)/6_final.gds) | handoff-source
+	$(call copy_file,$(HANDOFF_TOP_SOURCE)/6_final.v)
 
-$(HANDOFF_TOP)/condor_ftu_%.spef: $(TOP_BUILD)/6_final.gds
-	$(call copy_file,$(TOP_BUILD)/6_final.spef)
+$(HANDOFF_TOP)/condor_ftu_%.spef: $(wildcard $(HANDOFF_TOP_SOURCE)/6_final.gds) | handoff-source
+	$(call copy_file,$(HANDOFF_TOP_SOURCE)/6_final.spef)
 
 $(HANDOFF_TOP)/%.sdc: constraints/%.sdc
 	$(call copy_file,$<)
 
-# ECO'd slice: its views from its final layout, under the slice's own cell name
-# Every rule waits for the check of its folder, so that a missing ECO stops the target.
-handoff-eco-source:
-	@missing=""; for file in 6_final.gds 6_final.odb 6_final.spef 6_final.v; do \
-	    test -f $(ECO_SLICE_BUILD)/$$file || missing="$$missing $$file"; \
-	done; \
-	if [ -n "$$missing" ]; then \
-	    echo "handoff: no ECO'd slice in $(ECO_SLICE_BUILD) (missing$$missing); run the ECO stage or set ECO_SLICE_BUILD" >&2; \
-	    exit 1; \
-	fi
+# Flat timing reports of the ECO'd pair
+$(HANDOFF_FLAT)/%: $(wildcard $(HANDOFF_FLAT_SOURCE)/*) | handoff-source
+	$(call copy_file,$(HANDOFF_FLAT_SOURCE)/$*)
 
-$(HANDOFF_ECO)/flow_slice_%.lib: $(wildcard $(ECO_SLICE_BUILD)/6_final.gds) flow/handoff.tcl $(BACKEND_COMMON) | handoff-eco-source
-	$(call handoff_views,flow_slice,$(ECO_SLICE_BUILD),$(HANDOFF_ECO),$*)
+# Hold the hand-off to the layouts that sign-off passed
+HANDOFF_CHECK := python3 checks/handoff_check.py --handoff $(HANDOFF) --signoff-out $(SIGNOFF_OUT) \
+  --slice-config signoff/flow_slice_eco.toml --top-config signoff/condor_ftu_eco.toml
 
-$(HANDOFF_ECO)/flow_slice.lef: $(HANDOFF_ECO)/flow_slice_slow.lib | handoff-eco-source ;
+handoff-check:
+	$(HANDOFF_CHECK)
 
-$(HANDOFF_ECO)/flow_slice.gds: $(wildcard $(ECO_SLICE_BUILD)/6_final.gds) | handoff-eco-source
-	$(call copy_file,$(ECO_SLICE_BUILD)/6_final.gds)
-
-$(HANDOFF_ECO)/flow_slice.v: $(wildcard $(ECO_SLICE_BUILD)/6_final.gds) | handoff-eco-source
-	$(call copy_file,$(ECO_SLICE_BUILD)/6_final.v)
-
-$(HANDOFF_ECO)/flow_slice_%.spef: $(wildcard $(ECO_SLICE_BUILD)/6_final.gds) | handoff-eco-source
-	$(call copy_file,$(ECO_SLICE_BUILD)/6_final.spef)
-
-$(HANDOFF_ECO)/%.sdc: constraints/%.sdc | handoff-eco-source
-	$(call copy_file,$<)
+# The check must fail on a hand-off whose top is the frozen top, as its rules once wrote it
+handoff-check-selftest:
+	@rm -rf $(SELFTEST_BUILD)/handoff; mkdir -p $(SELFTEST_BUILD)
+	cp -r $(HANDOFF) $(SELFTEST_BUILD)/handoff
+	cp $(TOP_BUILD)/6_final.v $(SELFTEST_BUILD)/handoff/condor_ftu/condor_ftu.v
+	cp $(TOP_BUILD)/6_final.gds $(SELFTEST_BUILD)/handoff/condor_ftu/condor_ftu.gds
+	$(call expect_failure,handoff-frozen-top,^handoff-check: FAIL,$(subst --handoff $(HANDOFF),--handoff $(SELFTEST_BUILD)/handoff,$(HANDOFF_CHECK)))
