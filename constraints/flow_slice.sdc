@@ -34,21 +34,50 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Port budgets
+# Each bus's figure is the worst bit over the four instances on the top's placement (top-place-11,
+# make port-budgets), rounded up to 10 ps, and frozen there. An output's figure is the time that the
+# top takes after the pin, an input's the time after the clock at which the top delivers it.
+
 # MAC stream, north edge
-# top pin budget 400 ps plus 50 ps for the top's port buffer and the wire to the die edge
-set_input_delay {*}$outside -max 450 [get_ports {mac_tdata* mac_tkeep* mac_tlast mac_tuser mac_tvalid}]
-set_input_delay {*}$outside -min 0 [get_ports {mac_tdata* mac_tkeep* mac_tlast mac_tuser mac_tvalid}]
-set_output_delay {*}$outside -max 450 [get_ports mac_tready]
+foreach {ports budget} {
+    {mac_tdata* mac_tuser} 440
+    {mac_tkeep* mac_tlast mac_tvalid} 450
+} {
+    set_input_delay {*}$outside -max $budget [get_ports $ports]
+    set_input_delay {*}$outside -min 0 [get_ports $ports]
+}
+set_output_delay {*}$outside -max 460 [get_ports mac_tready]
 set_output_delay {*}$outside -min 0 [get_ports mac_tready]
 
 # Strip ports, south edge
-# a top flop and 330 um of buffered cfg_ bus from the AHB block to slice 3 take about 350 ps; 550 leaves margin
-set south_inputs [get_ports {fwd_room cfg_sel cfg_write cfg_addr* cfg_wdata* prs_level*}]
-set south_outputs [get_ports {fwd_tdata* fwd_tkeep* fwd_tlast fwd_tuser fwd_tvalid vrd_* cfg_ready cfg_rdata*}]
-set_input_delay {*}$outside -max 550 $south_inputs
-set_input_delay {*}$outside -min 0 $south_inputs
-set_output_delay {*}$outside -max 550 $south_outputs
-set_output_delay {*}$outside -min 0 $south_outputs
+# The egress compares vrd_frame with its expected frame and counts fwd_tvalid in the cycle that
+# they arrive, so those outputs leave the slice little of the cycle.
+foreach {ports budget} {
+    fwd_room 160
+    cfg_sel 190
+    prs_level* 270
+    cfg_write 290
+    cfg_wdata* 350
+    cfg_addr* 360
+} {
+    set_input_delay {*}$outside -max $budget [get_ports $ports]
+    set_input_delay {*}$outside -min 0 [get_ports $ports]
+}
+foreach {ports budget} {
+    fwd_tdata* 80
+    {cfg_ready cfg_rdata*} 180
+    fwd_tuser 440
+    vrd_pass 560
+    vrd_valid 620
+    fwd_tkeep* 640
+    fwd_tlast 730
+    fwd_tvalid 760
+    vrd_frame* 840
+} {
+    set_output_delay {*}$outside -max $budget [get_ports $ports]
+    set_output_delay {*}$outside -min 0 [get_ports $ports]
+}
 
 # Test ports, south edge
 # a fifth of the period, which is the 2 ns shift budget at 10 ns

@@ -246,52 +246,46 @@ Slice port budgets
 
 The slice's budgets count from the mean clock arrival at each level's
 registers and hold in all four instances. An output's budget is the time that
-the top may take after the pin, up to its register's setup; an input's is the
-time after the clock at which the top delivers the signal to the pin.
-``flow/port_budgets.tcl`` measures both on the top's placement at SS with
-placement parasitics and ideal clocks, for every port of the four instances.
-The table holds the worst instance of each group on the placed top of run
-``top-place-7`` (flow of commit ca42a9b).
+the top may take after the pin, up to its register's setup. An input's is the
+time after the clock at which the top delivers the signal to the pin. ``make
+port-budgets`` measures both on the top's placement at SS with placement
+parasitics and ideal clocks, for every port of the four instances, and derives
+each bus's budget from its worst bit, rounded up to 10 ps. The budgets in
+``constraints/flow_slice.sdc`` and in both slice sign-off configurations were
+frozen from run ``top-place-11``. The table gives the worst bit of each group
+there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 14 14 36
+   :widths: 22 14 14 50
 
    * - Ports
-     - Budget (ps)
      - Measured (ps)
-     - Margin (ps)
-     - Worst port and its other end
+     - Budget (ps)
+     - Worst bit and its other end
    * - ``mac_*`` in
-     - 450
-     - 448.4
-     - 1.6
+     - 448.5
+     - 440 to 450
      - ``u_slice0/mac_tkeep[9]`` from ``mac0_tkeep[9]``
    * - ``mac_tready`` out
-     - 450
-     - 454.2
-     - -4.2
-     - ``u_slice0/mac_tready`` to ``mac0_tready`` through a BUFx2 port buffer
+     - 452.3
+     - 460
+     - ``u_slice0/mac_tready`` to ``mac0_tready``
    * - south outputs
-     - 550
-     - 832.8
-     - -282.8
-     - ``u_slice1/vrd_frame[1]`` to ``u_egress1.head_pending_reg``, 19 cells
+     - 833.8
+     - 80 to 840
+     - ``u_slice2/vrd_frame[0]`` to ``u_egress2.head_valid_reg``
    * - south inputs
-     - 550
-     - 377.8
-     - 172.2
+     - 357.4
+     - 160 to 360
      - ``u_slice3/cfg_addr[3]`` from ``cfg_addr[3]_reg``
 
-The budgets stay at the starting figures, with which the slice was built.
-Two groups do not hold on the top's placement. The egress unit compares
-``vrd_frame`` with its expected frame and updates its head state in the same
-cycle, and ``fwd_tvalid`` feeds the descriptor count the same way, so 71 south
-outputs need up to 833 ps after the pin. The top's placement repair did not see
-these paths, because the placed slice view declares a clock insertion of 586
-to 767 ps that ideal clocks subtract from every path out of a slice. The top's
-repair after the clock tree and flat timing judge them. ``mac_tready`` misses
-by up to 4.2 ps through its port buffer.
+The egress compares ``vrd_frame`` with its expected frame and updates its head
+state in the same cycle, and ``fwd_tvalid`` feeds the descriptor count the
+same way, so those outputs have budgets of 840 and 760 ps and the slice drives
+them about 130 ps after its clock. ``make port-budgets`` on a later placement
+of the top reports each bus against its frozen budget. Bit 0 of ``fwd_tkeep``
+reaches no timed path at the top.
 
 The slice is timed with a BUFx4 driving each input. A weaker driver slows the
 slice's own input buffer through its slew, and the slice's timing view does

@@ -1213,22 +1213,75 @@ four instances, and then frozen.
 
 The minimum delay of every timed port is zero.
 
-.. list-table:: Slice budgets from the top's placement (pending)
+The frozen budgets are set for each bus from its worst bit over the four
+instances on the placed top (run top-place-11), rounded up to 10 ps. An
+output's figure is the top's delay from the pin to its register's setup, and
+an input's the arrival at the pin after the clock (``flow/port_budgets.tcl``,
+SS, placement parasitics). The egress compares ``vrd_frame`` with its expected
+frame and counts ``fwd_tvalid`` in the cycle that they arrive, so those
+outputs leave the slice about 130 ps after its clock.
+
+.. list-table:: Slice budgets from the top's placement
    :header-rows: 1
    :widths: 50 25 25
 
    * - Ports
      - Starting figure
-     - From the top's placement
-   * - ``mac_*`` in and out
+     - Frozen budget
+   * - ``mac_tdata``, ``mac_tuser`` in
      - 0.45 ns
-     - not derived yet
-   * - south outputs
+     - 0.44 ns
+   * - ``mac_tkeep``, ``mac_tlast``, ``mac_tvalid`` in
+     - 0.45 ns
+     - 0.45 ns
+   * - ``mac_tready`` out
+     - 0.45 ns
+     - 0.46 ns
+   * - ``fwd_tdata`` out
      - 0.55 ns
-     - not derived yet
-   * - south inputs
+     - 0.08 ns
+   * - ``cfg_ready``, ``cfg_rdata`` out
      - 0.55 ns
-     - not derived yet
+     - 0.18 ns
+   * - ``fwd_tuser`` out
+     - 0.55 ns
+     - 0.44 ns
+   * - ``vrd_pass`` out
+     - 0.55 ns
+     - 0.56 ns
+   * - ``vrd_valid`` out
+     - 0.55 ns
+     - 0.62 ns
+   * - ``fwd_tkeep`` out
+     - 0.55 ns
+     - 0.64 ns
+   * - ``fwd_tlast`` out
+     - 0.55 ns
+     - 0.73 ns
+   * - ``fwd_tvalid`` out
+     - 0.55 ns
+     - 0.76 ns
+   * - ``vrd_frame`` out
+     - 0.55 ns
+     - 0.84 ns
+   * - ``fwd_room`` in
+     - 0.55 ns
+     - 0.16 ns
+   * - ``cfg_sel`` in
+     - 0.55 ns
+     - 0.19 ns
+   * - ``prs_level`` in
+     - 0.55 ns
+     - 0.27 ns
+   * - ``cfg_write`` in
+     - 0.55 ns
+     - 0.29 ns
+   * - ``cfg_wdata`` in
+     - 0.55 ns
+     - 0.35 ns
+   * - ``cfg_addr`` in
+     - 0.55 ns
+     - 0.36 ns
 
 
 Clocking

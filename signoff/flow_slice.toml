@@ -16,42 +16,158 @@ sdc = ["constraints/flow_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/flow_slice_shift.sdc"]
 
-# Slice port budgets, derived once for all four instances (constraints/flow_slice.sdc gives the derivation)
+# Slice port budgets, one entry a bus, as frozen in constraints/flow_slice.sdc (top-place-11)
 [[timing.port]]
-name = "mac_*"
+name = "mac_tdata*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.44]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "mac_tuser"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.44]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "mac_tkeep*"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = "fwd_*"
+name = "mac_tlast"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+input_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = "vrd_*"
+name = "mac_tvalid"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.55]
+input_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = "cfg_*"
+name = "mac_tready"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.46]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = "prs_*"
+name = "fwd_room"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.16]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_sel"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.19]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "prs_level*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.27]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_write"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.29]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_wdata*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_addr*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.36]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "fwd_tdata*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.08]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_ready"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.18]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_rdata*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.18]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "fwd_tuser"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.44]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "vrd_pass"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "vrd_valid"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.62]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "fwd_tkeep*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.64]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "fwd_tlast"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.73]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "fwd_tvalid"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.76]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "vrd_frame*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.84]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
