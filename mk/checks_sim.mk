@@ -5,7 +5,7 @@ TOP_NETLIST ?= build/flow/condor_ftu/6_final.v
 CHECKS_PYTHON ?= python3
 
 .PHONY: scan-flush-slice scan-flush-top xcheck-slice xcheck-top checks-selftest-sim
-.PHONY: scan-flush-eco-slice scan-flush-eco-top xcheck-eco-slice xcheck-eco-top
+.PHONY: scan-flush-eco-slice scan-flush-eco-top xcheck-eco-slice xcheck-eco-top checks-selftest-sim-eco
 
 # Shift a pattern through every chain of each level
 scan-flush-slice:
@@ -51,3 +51,8 @@ checks-selftest-sim:
 	    --build build/checks/scan_flush/selftest
 	$(CHECKS_PYTHON) checks/reset_xcheck.py --selftest --slice-netlist $(SLICE_NETLIST) \
 	    --build build/checks/reset_xcheck/selftest
+
+# The scan flush self-test on the ECO'd slice, which also takes the ECO's register off its chain
+checks-selftest-sim-eco:
+	$(CHECKS_PYTHON) checks/scan_flush.py --selftest --slice-netlist $(ECO_SLICE_NETLIST) \
+	    --build build/checks_eco/scan_flush/selftest

@@ -7,6 +7,7 @@ import sys
 import netlist
 
 CASE_TIMEOUT_S = 1800
+ECO_REGISTERS = ("parsed_ptp_udp_reg",)
 
 
 def flop_pin(module, name, pin):
@@ -44,6 +45,22 @@ def broken_copies(text, module, chains, folder):
     path = os.path.join(folder, "enable.v")
     netlist.write_edited(text, path, [(span[0], span[1], "1'b0")])
     cases.append(("scan enable of one flop of chain 3 held low", path, r"chain 3: \d+ of \d+ bits wrong"))
+
+    # Take the late change's register off its chain again, as the ECO first left it
+    for instance in module.instances:
+        if instance.name.lstrip("\\") not in ECO_REGISTERS:
+            continue
+        scan_in = instance.pin_spans["SI"]
+        output = text[slice(*instance.pin_spans["QN"])].strip()
+        successors = [other for other in module.instances
+                      if "SI" in other.pin_spans and text[slice(*other.pin_spans["SI"])].strip() == output]
+        if len(successors) != 1:
+            raise netlist.NetlistError(f"{instance.name} feeds {len(successors)} scan inputs, not one")
+        edits = sorted([(scan_in[0], scan_in[1], "1'b0"), (*instance.pin_spans["SE"], "1'b0"),
+                        (*successors[0].pin_spans["SI"], text[slice(*scan_in)])])
+        path = os.path.join(folder, "eco_register.v")
+        netlist.write_edited(text, path, edits)
+        cases.append((f"{instance.name.lstrip(chr(92))} taken off its chain", path, r"scan flops are on no chain"))
 
     cases.append(("netlist missing", os.path.join(folder, "missing.v"), r"check could not run: .*does not exist"))
     return cases
