@@ -8,7 +8,9 @@ were answered without a change. The last column names the testbench run or the
 layout run that shows the outcome. Rows R28 to R35 come from a review of the
 rebuilt floorplan (taller and narrower slices, the egress SRAMs along the
 strip's south edge under a continuous routing band). Rows R36 to R53 come
-from reading sign-off's reports and the layouts of the rebuilt levels.
+from reading sign-off's reports and the layouts of the rebuilt levels, and rows
+R54 to R56 from holding the release to the requirements on hand-off, budgets
+and scan.
 Testbench runs are named as they are started, and layout runs by their record
 in ``runs/``.
 
@@ -603,3 +605,40 @@ in ``runs/``.
        extraction.
      - release-3: 18 nets over 300 ps took 43 repeaters; 0 pins over
        320 ps after extraction, 0 markers; electrical in the top's sign-off
+   * - R54
+     - The hand-off folder of the top held the frozen top, with the frozen
+       slice merged into its GDS and its views timed on the frozen slice's
+       views, so four slices that thin PTP frames. The top with the ECO'd
+       slice, which its own configuration signs off, was handed over by
+       nothing.
+     - serious
+     - ``make handoff`` builds the slice folder from the ECO'd slice and the
+       top folder from the top finished with it, copies the flat timing
+       reports of that pair, and ends with ``checks/handoff_check.py``, which
+       holds each GDS, SPEF and netlist to what sign-off passed.
+     - ``make handoff-check-selftest`` (the frozen top's netlist and GDS in
+       the top folder must fail) on release-5
+   * - R55
+     - The slice's south outputs had a budget of 550 ps, but the placed top
+       takes up to 833.8 ps after ``vrd_frame`` and 758.7 ps after
+       ``fwd_tvalid``, because the egress compares and counts them in the
+       cycle that they arrive. The slice's sign-off allowed it 420 ps on
+       paths that leave it about 130 ps, so only flat timing judged them.
+     - serious
+     - Each bus's budget is frozen from the top's placement (top-place-11),
+       at its worst bit over the four instances rounded up to 10 ps, in
+       ``constraints/flow_slice.sdc`` and both slice sign-off
+       configurations.
+     - slice sign-off and flat timing on release-5
+   * - R56
+     - The ECO tied the scan input and enable of its new register
+       ``parsed_ptp_udp_reg`` low, so it stood on no chain, and the scan
+       flush, reset and SLVT checks ran only on the frozen netlists.
+     - moderate
+     - The ECO stitches each new register into the chain ahead of the
+       neighbour that gives it its clock. ``make signoff`` runs the
+       project's own checks on the ECO'd slice and the top with it
+       (``own-checks-eco``).
+     - scan flush on the ECO'd netlists of release-5; ``make
+       checks-selftest-sim-eco`` takes the register off its chain again and
+       must fail
