@@ -43,7 +43,8 @@ check-floorplan-top: build/flow/condor_ftu/3_4_place.odb
 	LEVEL=condor_ftu THREADS=$(THREADS) openroad -exit -no_init flow/check_floorplan.tcl
 
 # Sign-off of both levels from committed files: each layout to GDS, the command on each level,
-# the project's own checks on what the command wrote, and the late change with its own checks
+# the project's own checks on what the command wrote, the late change with its own checks, and the
+# hand-off
 # The steps form one graph that make runs side by side (SIGNOFF_PARALLEL jobs): the slice's sign-off
 # starts as soon as the slice is finished, beside the top's last stages and the ECO's layout; the top's
 # sign-off follows the slice's, whose report its levels check reads, and the ECO'd top's sign-off
@@ -56,7 +57,7 @@ SIGNOFF_PARALLEL ?= 3
 SIGNOFF_STATUS := build/signoff/status
 # The steps that wait on layouts come first, so that make starts both top layouts before the slices'
 # sign-off runs take its job slots
-SIGNOFF_STEPS := top eco-top own eco-checks slice eco-slice
+SIGNOFF_STEPS := top eco-top own eco-checks handoff slice eco-slice
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS)
@@ -78,6 +79,10 @@ signoff-step-own: signoff-step-top
 	$(MAKE) -k own-checks; echo $$? > $(SIGNOFF_STATUS)/own
 
 # The late change's steps are in mk/eco.mk, which names its layouts
+
+# The hand-off of the design that ships, once its sign-off and own checks have run
+signoff-step-handoff: signoff-step-eco-checks
+	$(MAKE) handoff; echo $$? > $(SIGNOFF_STATUS)/handoff
 
 # Each level's whole run alone; the slice's comes first, since the top's levels check reads it
 signoff-slice: build/flow/flow_slice/6_final.gds $(SLICE_FINAL_VIEWS)
