@@ -35,45 +35,45 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Port budgets
-# Each bus's figure is the worst bit over the four instances on the top's placement (top-place-11,
-# make port-budgets), rounded up to 10 ps, and frozen there. An output's figure is the time that the
-# top takes after the pin, an input's the time after the clock at which the top delivers it.
+# Each bus's figure is its worst bit over the four instances on two placements of the top
+# (top-place-11 and top-place-12, make port-budgets) plus 10 ps, rounded up to 10 ps, and frozen
+# there. The two placements read up to 26 ps apart. An output's figure is the time that the top
+# takes after the pin, an input's the time after the clock at which the top delivers it.
 
 # MAC stream, north edge
 foreach {ports budget} {
-    {mac_tdata* mac_tuser} 440
-    {mac_tkeep* mac_tlast mac_tvalid} 450
+    {mac_tdata* mac_tuser} 450
+    {mac_tkeep* mac_tlast mac_tvalid} 460
 } {
     set_input_delay {*}$outside -max $budget [get_ports $ports]
     set_input_delay {*}$outside -min 0 [get_ports $ports]
 }
-set_output_delay {*}$outside -max 460 [get_ports mac_tready]
+set_output_delay {*}$outside -max 470 [get_ports mac_tready]
 set_output_delay {*}$outside -min 0 [get_ports mac_tready]
 
 # Strip ports, south edge
 # The egress compares vrd_frame with its expected frame and counts fwd_tvalid in the cycle that
 # they arrive, so those outputs leave the slice little of the cycle.
 foreach {ports budget} {
-    fwd_room 160
-    cfg_sel 190
-    prs_level* 270
-    cfg_write 290
-    cfg_wdata* 350
-    cfg_addr* 360
+    fwd_room 170
+    cfg_sel 200
+    prs_level* 300
+    cfg_write 320
+    {cfg_wdata* cfg_addr*} 370
 } {
     set_input_delay {*}$outside -max $budget [get_ports $ports]
     set_input_delay {*}$outside -min 0 [get_ports $ports]
 }
 foreach {ports budget} {
-    fwd_tdata* 80
-    {cfg_ready cfg_rdata*} 180
-    fwd_tuser 440
-    vrd_pass 560
-    vrd_valid 620
-    fwd_tkeep* 640
-    fwd_tlast 730
-    fwd_tvalid 760
-    vrd_frame* 840
+    fwd_tdata* 90
+    {cfg_ready cfg_rdata*} 190
+    fwd_tuser 480
+    vrd_pass 570
+    vrd_valid 640
+    fwd_tkeep* 650
+    fwd_tlast 760
+    fwd_tvalid 790
+    vrd_frame* 850
 } {
     set_output_delay {*}$outside -max $budget [get_ports $ports]
     set_output_delay {*}$outside -min 0 [get_ports $ports]

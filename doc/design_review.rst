@@ -625,8 +625,9 @@ in ``runs/``.
        cycle that they arrive. The slice's sign-off allowed it 420 ps on
        paths that leave it about 130 ps, so only flat timing judged them.
      - serious
-     - Each bus's budget is frozen from the top's placement (top-place-11),
-       at its worst bit over the four instances rounded up to 10 ps, in
+     - Each bus's budget is frozen from two placements of the top
+       (top-place-11 and top-place-12), at its worst bit over the four
+       instances plus 10 ps, rounded up to 10 ps, in
        ``constraints/flow_slice.sdc`` and both slice sign-off
        configurations.
      - slice sign-off and flat timing on release-5

@@ -250,10 +250,11 @@ the top may take after the pin, up to its register's setup. An input's is the
 time after the clock at which the top delivers the signal to the pin. ``make
 port-budgets`` measures both on the top's placement at SS with placement
 parasitics and ideal clocks, for every port of the four instances, and derives
-each bus's budget from its worst bit, rounded up to 10 ps. The budgets in
-``constraints/flow_slice.sdc`` and in both slice sign-off configurations were
-frozen from run ``top-place-11``. The table gives the worst bit of each group
-there.
+each bus's budget from its worst bit plus 10 ps, rounded up to 10 ps. The
+budgets in ``constraints/flow_slice.sdc`` and in both slice sign-off
+configurations were frozen from the worst of runs ``top-place-11`` and
+``top-place-12``, which read up to 26 ps apart. The table gives the worst bit
+of each group over the two.
 
 .. list-table::
    :header-rows: 1
@@ -265,25 +266,25 @@ there.
      - Worst bit and its other end
    * - ``mac_*`` in
      - 448.5
-     - 440 to 450
+     - 450 to 460
      - ``u_slice0/mac_tkeep[9]`` from ``mac0_tkeep[9]``
    * - ``mac_tready`` out
-     - 452.3
-     - 460
+     - 452.4
+     - 470
      - ``u_slice0/mac_tready`` to ``mac0_tready``
    * - south outputs
      - 833.8
-     - 80 to 840
+     - 90 to 850
      - ``u_slice2/vrd_frame[0]`` to ``u_egress2.head_valid_reg``
    * - south inputs
      - 357.4
-     - 160 to 360
+     - 170 to 370
      - ``u_slice3/cfg_addr[3]`` from ``cfg_addr[3]_reg``
 
 The egress compares ``vrd_frame`` with its expected frame and updates its head
 state in the same cycle, and ``fwd_tvalid`` feeds the descriptor count the
-same way, so those outputs have budgets of 840 and 760 ps and the slice drives
-them about 130 ps after its clock. ``make port-budgets`` on a later placement
+same way, so those outputs have budgets of 850 and 790 ps and the slice drives
+them 120 to 150 ps after its clock. ``make port-budgets`` on a later placement
 of the top reports each bus against its frozen budget. Bit 0 of ``fwd_tkeep``
 reaches no timed path at the top.
 

@@ -1214,12 +1214,13 @@ four instances, and then frozen.
 The minimum delay of every timed port is zero.
 
 The frozen budgets are set for each bus from its worst bit over the four
-instances on the placed top (run top-place-11), rounded up to 10 ps. An
+instances on two placements of the top (runs top-place-11 and top-place-12,
+which read up to 26 ps apart), plus 10 ps, rounded up to 10 ps. An
 output's figure is the top's delay from the pin to its register's setup, and
 an input's the arrival at the pin after the clock (``flow/port_budgets.tcl``,
 SS, placement parasitics). The egress compares ``vrd_frame`` with its expected
 frame and counts ``fwd_tvalid`` in the cycle that they arrive, so those
-outputs leave the slice about 130 ps after its clock.
+outputs leave the slice 120 to 180 ps after its clock.
 
 .. list-table:: Slice budgets from the top's placement
    :header-rows: 1
@@ -1230,58 +1231,55 @@ outputs leave the slice about 130 ps after its clock.
      - Frozen budget
    * - ``mac_tdata``, ``mac_tuser`` in
      - 0.45 ns
-     - 0.44 ns
+     - 0.45 ns
    * - ``mac_tkeep``, ``mac_tlast``, ``mac_tvalid`` in
      - 0.45 ns
-     - 0.45 ns
+     - 0.46 ns
    * - ``mac_tready`` out
      - 0.45 ns
-     - 0.46 ns
+     - 0.47 ns
    * - ``fwd_tdata`` out
      - 0.55 ns
-     - 0.08 ns
+     - 0.09 ns
    * - ``cfg_ready``, ``cfg_rdata`` out
      - 0.55 ns
-     - 0.18 ns
+     - 0.19 ns
    * - ``fwd_tuser`` out
      - 0.55 ns
-     - 0.44 ns
+     - 0.48 ns
    * - ``vrd_pass`` out
      - 0.55 ns
-     - 0.56 ns
+     - 0.57 ns
    * - ``vrd_valid`` out
      - 0.55 ns
-     - 0.62 ns
+     - 0.64 ns
    * - ``fwd_tkeep`` out
      - 0.55 ns
-     - 0.64 ns
+     - 0.65 ns
    * - ``fwd_tlast`` out
      - 0.55 ns
-     - 0.73 ns
+     - 0.76 ns
    * - ``fwd_tvalid`` out
      - 0.55 ns
-     - 0.76 ns
+     - 0.79 ns
    * - ``vrd_frame`` out
      - 0.55 ns
-     - 0.84 ns
+     - 0.85 ns
    * - ``fwd_room`` in
      - 0.55 ns
-     - 0.16 ns
+     - 0.17 ns
    * - ``cfg_sel`` in
      - 0.55 ns
-     - 0.19 ns
+     - 0.20 ns
    * - ``prs_level`` in
      - 0.55 ns
-     - 0.27 ns
+     - 0.30 ns
    * - ``cfg_write`` in
      - 0.55 ns
-     - 0.29 ns
-   * - ``cfg_wdata`` in
+     - 0.32 ns
+   * - ``cfg_wdata``, ``cfg_addr`` in
      - 0.55 ns
-     - 0.35 ns
-   * - ``cfg_addr`` in
-     - 0.55 ns
-     - 0.36 ns
+     - 0.37 ns
 
 
 Clocking

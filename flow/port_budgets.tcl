@@ -164,9 +164,9 @@ foreach group $groups {
     puts $report [format "%-14s%s" $group [join [lmap inst $slices {format %10.1f [dict get $worst $inst]}] ""]]
 }
 
-# Derive each bus's budget from its worst bit over the four instances, rounded up to 10 ps
-# These figures were frozen into the slice's constraints once; the columns against the frozen
-# budgets above show whether the placed top still keeps within them.
+# Derive each bus's budget from its worst bit over the four instances, plus 10 ps, rounded up to 10 ps
+# The frozen budgets take the worst of two placements this way, since placements of the same top read
+# up to 26 ps apart; the frozen column shows whether this placement keeps within them.
 set buses {}
 foreach group $groups {
     foreach row [dict get $results $group] {
@@ -182,7 +182,7 @@ puts $report "\nBudget of each bus from its worst bit over the four instances (p
 puts $report [format "%-12s %-4s %8s %8s %8s  %s" bus dir measured derived frozen "worst bit"]
 foreach bus [lsort [dict keys $buses]] {
     lassign [dict get $buses $bus] direction measured budget worst
-    set derived [expr {int(ceil($measured / 10.0)) * 10}]
+    set derived [expr {int(ceil(($measured + 10.0) / 10.0)) * 10}]
     puts $report [format "%-12s %-4s %8.1f %8d %8.0f  %s" $bus $direction $measured $derived $budget $worst]
     puts "budgets: bus $bus $direction measured [format %.1f $measured] derived $derived frozen [format %.0f $budget] at $worst"
 }

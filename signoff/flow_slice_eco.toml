@@ -39,158 +39,158 @@ sdc = ["constraints/flow_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/flow_slice_shift.sdc"]
 
-# Slice port budgets, one entry a bus, as frozen in constraints/flow_slice.sdc (top-place-11)
+# Slice port budgets, one entry a bus, as frozen in constraints/flow_slice.sdc
 [[timing.port]]
 name = "mac_tdata*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.44]
+input_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "mac_tuser"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.44]
+input_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "mac_tkeep*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.46]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "mac_tlast"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.46]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "mac_tvalid"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.46]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "mac_tready"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.46]
+output_ns = [0.0, 0.47]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "fwd_room"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.16]
+input_ns = [0.0, 0.17]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "cfg_sel"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.19]
+input_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "prs_level*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.27]
+input_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "cfg_write"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.29]
+input_ns = [0.0, 0.32]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "cfg_wdata*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.37]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "cfg_addr*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.36]
+input_ns = [0.0, 0.37]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "fwd_tdata*"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.08]
+output_ns = [0.0, 0.09]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "cfg_ready"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.18]
+output_ns = [0.0, 0.19]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "cfg_rdata*"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.18]
+output_ns = [0.0, 0.19]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "fwd_tuser"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.44]
+output_ns = [0.0, 0.48]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "vrd_pass"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.56]
+output_ns = [0.0, 0.57]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "vrd_valid"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.62]
+output_ns = [0.0, 0.64]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "fwd_tkeep*"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.64]
+output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "fwd_tlast"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.73]
+output_ns = [0.0, 0.76]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "fwd_tvalid"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.76]
+output_ns = [0.0, 0.79]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "vrd_frame*"
 modes = ["func", "shift"]
-output_ns = [0.0, 0.84]
+output_ns = [0.0, 0.85]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
