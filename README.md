@@ -15,12 +15,15 @@ under them with the sixteen egress stores along its south edge, the routing band
 PLL keep-out at the south-east corner. The slice alone is `runs/pictures/flow_slice_release.png`;
 the strip and the port buffer rows are drawn larger in [runs/condor_ftu_route.rst](runs/condor_ftu_route.rst).
 
-Release 1.0 is made and signed off. `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
-commit 86c2b5a (run release-4) ended with status 0: with the release bars, `flow_slice` is SIGNOFF
-PASS with 28 checks, `condor_ftu` with 29, the slice after the late change (`flow_slice_eco`) with 29
-and the top with it in all four instances (`condor_ftu_eco`) with 30; flat timing passes in both
-modes at SS and FF on both pairs, and the project's own checks pass. Nothing stands in
-`signoff/pending`. The listed misses and weaknesses are under State, Open.
+Release 1.0 (commit 86c2b5a, run release-4) is signed off: with the release bars `flow_slice`,
+`condor_ftu`, the slice after the late change (`flow_slice_eco`) and the top with it in all four
+instances (`condor_ftu_eco`) are SIGNOFF PASS, and flat timing and the project's own checks pass.
+Three of its parts fall short of the requirements, and the flow, constraints and checks from commit
+b95da20 on mend them: its hand-off top held the frozen slice (review R54), the slice's south outputs
+were budgeted at 550 ps where the placed top takes up to 833.8 ps (R55), and the late change's new
+register stood on no scan chain while the project's own checks ran only on the frozen netlists (R56).
+The release with these mends (run release-5, `make signoff SIGNOFF_FLAGS=--release` in a clean clone)
+has not finished, so nothing of it is signed off yet; State, Open, gives where it stands.
 
 ## Release 1.0
 
@@ -38,17 +41,11 @@ layouts (36 files in `build/handoff/`, not committed).
 | Flat timing, ECO'd pair | as above | pass: setup +8.3 ps at SS, hold +2.1 ps at FF |
 | Own checks | pass | utilization 53.8% / 51.7% (targets 54% / 52%), SLVT 1.60% / 0.34%, clock slew 55.2 ps at TT on 38,058 tree pins, scan flush and four-state reset check at both levels, strip check (strip_route.rpt of the clone's placement, 0 overflow) |
 
-How the run was made: the clone was taken at b82eb1f and brought to each later commit with `git
-pull` between its stages, so that make redid each stage whose inputs changed. Three of those
-commits changed the flow after sign-off misses of the clean-checkout top, each at its cause:
-the hold stage's same-session reroute after DRT-1231 (release-1, R52), a slice output's net over the
-slew limit (release-2, R53), and 1.0 ps of flat setup on a slice boundary path (release-3: the top's
-threshold swap now keeps 12 ps). `flow/hold_eco.tcl` and `flow/vt_stage.tcl` were dated back in the
-clone to before the slice's hold and threshold-swap checkpoints, since their changes run only at the
-top (or only with router markers, which the slice's stage did not have); the top's checkpoints from
-the threshold swap on were removed so that make rebuilt them; and the slice's `6_final.odb` and
-`6_final.v` were given their GDS's date, as the empty rule that makes them says. Every other stage
-ran as make decided.
+The release-4 clone was brought to each later commit with `git pull` between its stages, and three
+flow files and two checkpoints were dated by hand so that make redid only the stages that those
+commits changed; rows release-1 to release-4 of [runs/runs.rst](runs/runs.rst) give each step.
+Its hand-off top is the frozen top (R54), and its slice was signed off against the 550 ps south
+output budgets (R55).
 
 ## Targets and measured figures
 
@@ -129,10 +126,16 @@ Closed:
 
 - Release 1.0 (run release-4, commit 86c2b5a): `make signoff SIGNOFF_FLAGS=--release` from a clean
   clone, every step with status 0, four SIGNOFF PASS verdicts with the release bars, flat timing and
-  own checks passing; `make handoff` built GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per
-  corner and SDC by mode for both levels and the ECO'd slice.
+  own checks passing, within the three shortfalls named above (R54 to R56).
 - RTL of both levels at full size (four slices, 36 SRAMs), frozen with two changes named above.
-  Specification, interface, review table (R1 to R53) and integration notes in `doc/`.
+  Specification, interface, review table (R1 to R56) and integration notes in `doc/`.
+- The slice port budgets, frozen once for all four instances in `constraints/flow_slice.sdc` and both
+  slice sign-off configurations: each bus at its worst bit over two placements of the top
+  (top-place-11 and top-place-12) plus 10 ps (doc/plan.rst, Slice port budgets).
+- The mends of R54 to R56 in the flow and checks: `make handoff` hands over the ECO'd slice and the top
+  finished with it and holds them to what sign-off passed (`checks/handoff_check.py`); the ECO
+  stitches its new register into a scan chain; `make signoff` runs the project's own checks on the
+  ECO'd pair too (`own-checks-eco`) and then the hand-off.
 - Reference model, vectors and both testbenches; every run passes on the RTL. Coverage and mutants
   pass at both levels, also in CI.
 - The floorplan derived from the strip's cut budget (doc/plan.rst, runs/condor_ftu_floorplan.rst),
@@ -166,10 +169,17 @@ Closed:
   pins and outline unchanged), and flat timing on the pair passes (setup +7.9 ps, hold +1.3 ps).
   `eco/ptp_tb.patch` holds benches that fail on the frozen
   RTL and pass on the patched one (12 runs in each bench).
-- The slice's spare cells, the gap between stacked SRAMs, the slice port budgets measured on the
-  top's placement.
+- The slice's spare cells and the gap between stacked SRAMs.
 
 Open:
+
+- Release 1.1, the release with the frozen budgets and the mends of R54 to R56 (run release-5 from
+  commit b95da20), has not finished: no sign-off, flat timing, own check or hand-off of it has run.
+  Every figure in this file comes from release 1.0 or from the development build before it.
+- On release-4's layouts the hand-off top was the frozen top and the ECO's register stood on no chain;
+  `make handoff-check-selftest` and `make checks-selftest-sim-eco`, which feed those two states to the
+  new checks, have not yet run on release-5's layouts (the scan case failed as it should on a stand-in
+  netlist with one register renamed).
 
 - The released top differs from the development top-final-13 by the flow's three late changes
   (R52, R53 and the 12 ps threshold-swap margin); the table above keeps the development figures,
@@ -203,11 +213,12 @@ Open:
 | `make final-slice`, `make views-slice`, `make route-top`, `make final-top` | Clock tree, routing, GDS and views of each level |
 | `make eco-slice`, `make eco-top` | Timing repair on a level's routed layout, then the whole level routed again (in the chain) |
 | `make ptp-views-slice`, `make ptp-final-top` | The ECO'd slice to its views, and the top finished with it in all four instances |
-| `make strip-top`, `make strip-demand`, `make port-budgets`, `make pictures` | The strip's global-route check, its cut demand, the slice port budgets on the top's placement, floorplan pictures |
+| `make strip-top`, `make strip-demand`, `make port-budgets`, `make pictures` | The strip's global-route check, its cut demand, the slice port budgets measured on the top's placement against the frozen ones, floorplan pictures |
 | `make freeze-pins PIN_SOURCE=... PIN_RUN=...` | Write the slice's frozen pin places (`constraints/flow_slice_pins.tcl`) from a routed slice |
 | `make ptp-bench-slice`, `make ptp-bench-top`, `make ptp-synth-slice` | The late change: benches and synthesis of the patched copy in `build/eco/` |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels and the ECO'd slice in `build/handoff/` |
-| `make signoff` | Both levels and the ECO'd pair to GDS, the sign-off command on each, the project's own checks and flat timing of both pairs, as one graph of steps side by side (`SIGNOFF_PARALLEL`, 3; `SIGNOFF_JOBS`, 4 cores a sign-off run); each step's exit status lands in `build/signoff/status/`, and make fails at the end if any step failed or did not run. `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of the ECO'd slice and the top with it, and the flat timing reports of that pair, in `build/handoff/`; ends with `make handoff-check` |
+| `make own-checks-eco`, `make checks-selftest-sim-eco`, `make handoff-check-selftest` | The project's own checks on the ECO'd pair; self-tests that take the ECO's register off its chain and put the frozen top in the hand-off, each of which must fail |
+| `make signoff` | Both levels and the ECO'd pair to GDS, the sign-off command on each, the project's own checks on both pairs and the hand-off, as one graph of steps side by side (`SIGNOFF_PARALLEL`, 3; `SIGNOFF_JOBS`, 4 cores a sign-off run); each step's exit status lands in `build/signoff/status/`, and make fails at the end if any step failed or did not run. `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make scan-flush-slice`, `make xcheck-top`, `make flat-timing`, ... | One of the project's own checks (`mk/checks_*.mk`) |
 
 Build outputs go to `build/`, which may be a link to a scratch disk. Each flow stage writes a
