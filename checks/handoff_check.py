@@ -30,12 +30,13 @@ def need(path):
 
 
 def cells_of(path, module):
-    """Instance name to master of one module of a netlist."""
+    """Instance name to master of one module of a netlist, without fill, tap and decap cells."""
     with open(need(path)) as stream:
         modules = slvt_share.statements(stream.read())
     if module not in modules:
         raise CheckError(f"{path} has no module {module}")
-    return {name: master for master, name in slvt_share.instances(modules[module])}
+    return {name: master for master, name in slvt_share.instances(modules[module])
+            if not slvt_share.PHYSICAL.match(master)}
 
 
 def compare_cells(handed, signed, label):
