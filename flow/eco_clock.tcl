@@ -31,5 +31,16 @@ detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
-global_route -end_incremental
+# Gcells that stay over capacity are left to the detailed router, as in the routing stage: the
+# slice's first global route ends with 38 gcells over by one or two tracks under the MAC pins at its
+# north-west corner, which detailed routing clears, and an incremental route that ends on them stops
+# the stage (GRT-0116, release-5)
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_2_clock_congestion.rpt
+set overflow 0
+if {[file exists $out/reports/5_2_clock_congestion.rpt]} {
+    set file [open $out/reports/5_2_clock_congestion.rpt]
+    set overflow [regexp -all -line {^violation type:} [read $file]]
+    close $file
+}
+puts "clock: $overflow gcells over capacity left to the detailed router"
 write_db $out/5_2_clock.odb

@@ -523,7 +523,19 @@ foreach name [dict keys $changed] {
     }
 }
 puts "eco: [dict size $changed] nets to route again"
-global_route -end_incremental
+# Gcells that stay over capacity are left to the detailed router, as in the routing stage: the
+# slice's first global route ends with 38 gcells over by one or two tracks under the MAC pins at its
+# north-west corner, which detailed routing clears, and an incremental route that ends on them stops
+# the stage (GRT-0116, release-5)
+file mkdir $out/reports
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco_ptp_congestion.rpt
+set overflow 0
+if {[file exists $out/reports/eco_ptp_congestion.rpt]} {
+    set file [open $out/reports/eco_ptp_congestion.rpt]
+    set overflow [regexp -all -line {^violation type:} [read $file]]
+    close $file
+}
+puts "eco: $overflow gcells over capacity left to the detailed router"
 
 # Route the changed nets and mend the router's markers
 # The router can stop on a pin without an access point (DRT-1231) that the ECO did not touch. The

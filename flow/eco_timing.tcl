@@ -49,7 +49,21 @@ global_connect
 # Routing only the changed nets left 605 markers that 60 passes of the router did not clear
 # (slice-eco-5), since the unchanged wires around them stay where they are. With every wire taken
 # up, the detailed router lays the whole level again on the same guides, as the routing stage does.
-global_route -end_incremental
+# Gcells that stay over capacity are left to the detailed router, as in the routing stage: the
+# slice's first global route ends with 38 gcells over by one or two tracks under the MAC pins at its
+# north-west corner, which detailed routing clears, and an incremental route that ends on them stops
+# the stage (GRT-0116, release-5).
+proc end_incremental_route {report} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
+    set overflow 0
+    if {[file exists $report]} {
+        set file [open $report]
+        set overflow [regexp -all -line {^violation type:} [read $file]]
+        close $file
+    }
+    puts "eco: $overflow gcells over capacity left to the detailed router"
+}
+end_incremental_route $out/reports/5_3_eco_congestion.rpt
 
 # Mend the top's nets that its routed extraction reads over the slew limits
 # The guides read the long strip nets at about 60% of their extracted wire, so the repair on them
@@ -82,7 +96,7 @@ if {$level eq "condor_ftu"} {
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
-    global_route -end_incremental
+    end_incremental_route $out/reports/5_3_eco_mend_congestion.rpt
 }
 set taken 0
 foreach net [$block getNets] {

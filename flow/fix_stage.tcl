@@ -145,7 +145,18 @@ if {[info exists ::env(FIX_DRY_RUN)]} {
     puts "fix: dry run ends before routing"
     exit
 }
-global_route -end_incremental
+# Gcells that stay over capacity are left to the detailed router, as in the routing stage: the
+# slice's first global route ends with 38 gcells over by one or two tracks under the MAC pins at its
+# north-west corner, which detailed routing clears, and an incremental route that ends on them stops
+# the stage (GRT-0116, release-5)
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_4_fix_congestion.rpt
+set overflow 0
+if {[file exists $out/reports/5_4_fix_congestion.rpt]} {
+    set file [open $out/reports/5_4_fix_congestion.rpt]
+    set overflow [regexp -all -line {^violation type:} [read $file]]
+    close $file
+}
+puts "fix: $overflow gcells over capacity left to the detailed router"
 for {set attempt 1} {1} {incr attempt} {
     utl::redirectStringBegin
     set failed [catch {detailed_route -output_drc $out/reports/5_4_fix_drc.rpt -drc_report_iter_step 5 \

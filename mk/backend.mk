@@ -23,9 +23,9 @@ define backend_stage
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
 	@echo "flow: $(1) $(notdir $(basename $(2)))"
 	set -o pipefail; start=$$(date +%s); $(if $(4),VT_LIST="$(4)") \
-	LEVEL=$(1) THREADS=$(BACKEND_THREADS) CORNERS="$(if $(5),$(5),$(BACKEND_CORNERS))" SLICE_VIEWS=$(if $(3),$(3),$(SLICE_VIEW_DIR)) ROUTED_STAGE=$(if $(filter flow_slice,$(1)),$(SLICE_ROUTED_STAGE),$(TOP_ROUTED_STAGE)) \
+	LEVEL=$(1) THREADS=$(or $(STAGE_THREADS),$(BACKEND_THREADS)) CORNERS="$(if $(5),$(5),$(BACKEND_CORNERS))" SLICE_VIEWS=$(if $(3),$(3),$(SLICE_VIEW_DIR)) ROUTED_STAGE=$(if $(filter flow_slice,$(1)),$(SLICE_ROUTED_STAGE),$(TOP_ROUTED_STAGE)) \
 	QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_init -gui -threads $(BACKEND_THREADS) $(2) 2>&1 \
+	    openroad -exit -no_init -gui -threads $(or $(STAGE_THREADS),$(BACKEND_THREADS)) $(2) 2>&1 \
 	    | tee $(FLOW_BUILD)/$(1)/logs/$(notdir $(basename $(2))).log \
 	    | { grep -E '^(flow|macros|supplies|constraints|stream|Error|\[ERROR)|^[0-9]_[0-9a-z_]+:' || true; } \
 	    || { echo "flow: $(1) $(notdir $(basename $(2))) failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
@@ -53,6 +53,13 @@ backend-slice: final-slice views-slice
 # on the final slice views.
 SLICE_ROUTED_STAGE ?= 5_6_hold
 TOP_ROUTED_STAGE ?= 5_6_hold
+
+# The slice's stages from its routed-layout repair to its finish take more threads than the rest:
+# the top waits on them for the slice's final views, so they run alone for most of their time. The
+# count is pinned here, since a stage repeats exactly only at a fixed count.
+SLICE_REPAIR_THREADS ?= 14
+$(SLICE_BUILD)/5_3_eco.odb $(SLICE_BUILD)/5_4_fix.odb $(SLICE_BUILD)/5_5_vt.odb $(SLICE_BUILD)/5_6_hold.odb \
+  $(SLICE_BUILD)/6_final.gds: private STAGE_THREADS = $(SLICE_REPAIR_THREADS)
 $(SLICE_BUILD)/4_1_cts.odb: $(SLICE_BUILD)/3_4_place.odb flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON)
 	$(call backend_stage,flow_slice,flow/cts.tcl)
 
