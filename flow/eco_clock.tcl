@@ -36,11 +36,14 @@ foreach inst $held {
 # north-west corner, which detailed routing clears, and an incremental route that ends on them stops
 # the stage (GRT-0116, release-5)
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_2_clock_congestion.rpt
-set overflow 0
+# The incremental route may end over capacity without writing the report (the slice's repair in
+# release-5: GRT-0115 and no report); GRT-0115 in the log is then the record
 if {[file exists $out/reports/5_2_clock_congestion.rpt]} {
     set file [open $out/reports/5_2_clock_congestion.rpt]
     set overflow [regexp -all -line {^violation type:} [read $file]]
     close $file
+    puts "clock: $overflow gcells over capacity left to the detailed router"
+} else {
+    puts "clock: no congestion report written; GRT-0115 above marks a route that ended over capacity"
 }
-puts "clock: $overflow gcells over capacity left to the detailed router"
 write_db $out/5_2_clock.odb

@@ -529,13 +529,16 @@ puts "eco: [dict size $changed] nets to route again"
 # the stage (GRT-0116, release-5)
 file mkdir $out/reports
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco_ptp_congestion.rpt
-set overflow 0
+# The incremental route may end over capacity without writing the report (the slice's repair in
+# release-5: GRT-0115 and no report); GRT-0115 in the log is then the record
 if {[file exists $out/reports/eco_ptp_congestion.rpt]} {
     set file [open $out/reports/eco_ptp_congestion.rpt]
     set overflow [regexp -all -line {^violation type:} [read $file]]
     close $file
+    puts "eco: $overflow gcells over capacity left to the detailed router"
+} else {
+    puts "eco: no congestion report written; GRT-0115 above marks a route that ended over capacity"
 }
-puts "eco: $overflow gcells over capacity left to the detailed router"
 
 # Route the changed nets and mend the router's markers
 # The router can stop on a pin without an access point (DRT-1231) that the ECO did not touch. The

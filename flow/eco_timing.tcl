@@ -55,13 +55,16 @@ global_connect
 # the stage (GRT-0116, release-5).
 proc end_incremental_route {report} {
     global_route -end_incremental -allow_congestion -congestion_report_file $report
-    set overflow 0
+    # The incremental route may end over capacity without writing the report (the slice's repair in
+    # release-5: GRT-0115 and no report); GRT-0115 in the log is then the record
     if {[file exists $report]} {
         set file [open $report]
         set overflow [regexp -all -line {^violation type:} [read $file]]
         close $file
+        puts "eco: $overflow gcells over capacity left to the detailed router"
+    } else {
+        puts "eco: no congestion report written; GRT-0115 above marks a route that ended over capacity"
     }
-    puts "eco: $overflow gcells over capacity left to the detailed router"
 }
 end_incremental_route $out/reports/5_3_eco_congestion.rpt
 

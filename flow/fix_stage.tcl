@@ -150,13 +150,16 @@ if {[info exists ::env(FIX_DRY_RUN)]} {
 # north-west corner, which detailed routing clears, and an incremental route that ends on them stops
 # the stage (GRT-0116, release-5)
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_4_fix_congestion.rpt
-set overflow 0
+# The incremental route may end over capacity without writing the report (the slice's repair in
+# release-5: GRT-0115 and no report); GRT-0115 in the log is then the record
 if {[file exists $out/reports/5_4_fix_congestion.rpt]} {
     set file [open $out/reports/5_4_fix_congestion.rpt]
     set overflow [regexp -all -line {^violation type:} [read $file]]
     close $file
+    puts "fix: $overflow gcells over capacity left to the detailed router"
+} else {
+    puts "fix: no congestion report written; GRT-0115 above marks a route that ended over capacity"
 }
-puts "fix: $overflow gcells over capacity left to the detailed router"
 for {set attempt 1} {1} {incr attempt} {
     utl::redirectStringBegin
     set failed [catch {detailed_route -output_drc $out/reports/5_4_fix_drc.rpt -drc_report_iter_step 5 \
