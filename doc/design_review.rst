@@ -640,6 +640,8 @@ in ``runs/``.
        neighbour that gives it its clock. ``make signoff`` runs the
        project's own checks on the ECO'd slice and the top with it
        (``own-checks-eco``).
-     - scan flush on the ECO'd netlists of release-5; ``make
-       checks-selftest-sim-eco`` takes the register off its chain again and
-       must fail
+     - eco-stitch-1 (the ECO on release-5's routed slice, stopped after the
+       stitch: the register joins a chain ahead of ``frame_control[1]_reg``,
+       and the scan flush passes on its netlist); scan flush on the ECO'd
+       netlists of release-5; ``make checks-selftest-sim-eco`` takes the
+       register off its chain again and must fail
