@@ -10,7 +10,7 @@ rebuilt floorplan (taller and narrower slices, the egress SRAMs along the
 strip's south edge under a continuous routing band). Rows R36 to R53 come
 from reading sign-off's reports and the layouts of the rebuilt levels, and rows
 R54 to R56 from holding the release to the requirements on hand-off, budgets
-and scan.
+and scan, and R57 from the release's slice layout.
 Testbench runs are named as they are started, and layout runs by their record
 in ``runs/``.
 
@@ -645,3 +645,19 @@ in ``runs/``.
        and the scan flush passes on its netlist); scan flush on the ECO'd
        netlists of release-5; ``make checks-selftest-sim-eco`` takes the
        register off its chain again and must fail
+   * - R57
+     - The hold repair after the slice's clock tree put 1,287 BUFx2 into the
+       20 x 24 um under the MAC pins at its north-west corner, whose top rows
+       then stood 73% full: each of the 332 MAC inputs needs about 52 ps of
+       hold at FF, since its budget counts from the registers' mean early
+       arrival and the capture clock's late arrival carries the derate of a
+       270 ps tree. The routed-layout repair's detailed route of release-5
+       spent over four hours there and still held 7 markers after 50 passes.
+     - moderate
+     - The tree stage's hold repair may use the kit's HB delay cells
+       (HB4xp67, 34 ps at FF against 13 ps for BUFx2, with pins drawn as
+       BUFx2's), which the cell rules bar elsewhere
+       (``flow/cts.tcl``).
+     - hb-hold-1 (the tree stage's repair on release-6's tree with the HB
+       cells: 1,602 cells in that corner instead of 2,461, its top rows 57%
+       full); release-6's slice routing

@@ -132,9 +132,18 @@ write_db $out/4_1_tree.odb
 
 # Repair slew and capacitance, then setup and hold at both corners
 # Every SRAM input needs 50 ps of hold at each corner; 10 ps more covers the step to extracted parasitics.
+# The 332 MAC inputs need about 52 ps each at FF: their budget counts from the registers' mean early
+# arrival, and the capture clock's late arrival, about 270 ps down the tree, carries 5% derate each
+# way. With BUFx2 (13 ps at FF) that took 1,287 buffers into the 20 x 24 um under the MAC pins, whose
+# top rows then stood 73% full, and the routed-layout repair's detailed route of release-5 spent over
+# four hours there. Here the repair may use the kit's HB delay cells (HB4xp67, 34 ps at FF, whose
+# pins are drawn as BUFx2's), which the cell rules otherwise bar: on release-6's tree the same repair
+# left 1,602 cells in that corner instead of 2,461, and those rows 57% full (review finding R57).
 repair_design
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -repair_tns 100
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -skip_buffer_removal
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 global_connect
 
 # Legalize and check
