@@ -617,7 +617,7 @@ in ``runs/``.
        reports of that pair, and ends with ``checks/handoff_check.py``, which
        holds each GDS, SPEF and netlist to what sign-off passed.
      - ``make handoff-check-selftest`` (the frozen top's netlist and GDS in
-       the top folder must fail) on release-5
+       the top folder must fail) on release-6's layouts, not yet run
    * - R55
      - The slice's south outputs had a budget of 550 ps, but the placed top
        takes up to 833.8 ps after ``vrd_frame`` and 758.7 ps after
@@ -630,7 +630,8 @@ in ``runs/``.
        instances plus 10 ps, rounded up to 10 ps, in
        ``constraints/flow_slice.sdc`` and both slice sign-off
        configurations.
-     - slice sign-off and flat timing on release-5
+     - top-place-13 (0 ports over the frozen budgets); slice sign-off and
+       flat timing on release-6's layouts, not yet run
    * - R56
      - The ECO tied the scan input and enable of its new register
        ``parsed_ptp_udp_reg`` low, so it stood on no chain, and the scan
@@ -643,8 +644,8 @@ in ``runs/``.
      - eco-stitch-1 (the ECO on release-5's routed slice, stopped after the
        stitch: the register joins a chain ahead of ``frame_control[1]_reg``,
        and the scan flush passes on its netlist); scan flush on the ECO'd
-       netlists of release-5; ``make checks-selftest-sim-eco`` takes the
-       register off its chain again and must fail
+       netlists of release-6 and ``make checks-selftest-sim-eco``, which
+       takes the register off its chain again and must fail, not yet run
    * - R57
      - The hold repair after the slice's clock tree put 1,287 BUFx2 into the
        20 x 24 um under the MAC pins at its north-west corner, whose top rows
@@ -658,6 +659,10 @@ in ``runs/``.
        (HB4xp67, 34 ps at FF against 13 ps for BUFx2, with pins drawn as
        BUFx2's), which the cell rules bar elsewhere
        (``flow/cts.tcl``).
-     - hb-hold-1 (the tree stage's repair on release-6's tree with the HB
-       cells: 1,602 cells in that corner instead of 2,461, its top rows 57%
-       full); release-6's slice routing
+     - hb-hold-1 (the tree stage's repair on release-6's first tree with
+       the HB cells: 1,602 cells in that corner instead of 2,461); release-6
+       (the tree stage with them: 501 HB4xp67 and 1,664 cells in the corner,
+       its bins from y = 310 um at 50%, 59% and 57% where BUFx2 left 73%,
+       74% and 63%; the routing stage and the routed-layout repair then
+       each ended with 0 markers, in 68 and 55 minutes,
+       ``flow/corner_density.tcl``)
