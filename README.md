@@ -22,8 +22,9 @@ Three of its parts fall short of the requirements, and the flow, constraints and
 b95da20 on mend them: its hand-off top held the frozen slice (review R54), the slice's south outputs
 were budgeted at 550 ps where the placed top takes up to 833.8 ps (R55), and the late change's new
 register stood on no scan chain while the project's own checks ran only on the frozen netlists (R56).
-The release with these mends (run release-5, `make signoff SIGNOFF_FLAGS=--release` in a clean clone)
-has not finished, so nothing of it is signed off yet; State, Open, gives where it stands.
+The release with these mends (run release-6, `make signoff SIGNOFF_FLAGS=--release` in a clean clone
+at commit fd5c152) has not finished, so nothing of it is signed off yet; State, Open, gives where it
+stands.
 
 ## Release 1.0
 
@@ -170,16 +171,34 @@ Closed:
   `eco/ptp_tb.patch` holds benches that fail on the frozen
   RTL and pass on the patched one (12 runs in each bench).
 - The slice's spare cells and the gap between stacked SRAMs.
+- The slice's routing under its MAC pins (R57): the tree stage's hold repair uses the kit's HB delay
+  cells, and release-6's slice routing stage and routed-layout repair each ended with 0 markers (68 and
+  55 minutes), where release-5's repair had spent over four hours there.
 
 Open:
 
-- Release 1.1, the release with the frozen budgets and the mends of R54 to R56 (run release-5 from
-  commit b95da20), has not finished: no sign-off, flat timing, own check or hand-off of it has run.
-  Every figure in this file comes from release 1.0 or from the development build before it.
+- Release 1.1, the release with the frozen budgets and the mends of R54 to R57 (run release-6, a clean
+  clone at a5ba1ea brought to fd5c152 with git before the slice's tree stage ran again), has not
+  finished: when this file was written the slice had reached its finish (0 router markers, setup +11.9 ps at
+  SS and hold +5.1 ps at FF on the flow's extraction) and written its views; its sign-off with the
+  release bars and the ECO on it were running, and the top had finished its routed-layout repair (0 markers, setup
+  -10.4 ps at SS before its threshold swap) and was in its threshold swap. No sign-off verdict, flat timing, own check or hand-off of it had come out, so every
+  sign-off figure in this file comes from release 1.0 or from the development build before it.
+  Its predecessor release-5 was lost with its machine during the slice's routed-layout repair (R57).
+- `make signoff` from a clean checkout takes longer than one working session of eight hours: in
+  release-6 the slice's stages from synthesis to its finish took 4 h 13 min (synthesis to placement
+  24 min, tree 8, global route 25, routing 68, clock touch-ups 1, repair 55, fix 40, threshold swap 2,
+  hold 26, finish 4; the flow at fd5c152), and the top's last stages, the ECO and both levels after
+  it, four sign-off runs and the own checks follow it. A release needs its build folder to survive
+  between sessions.
 - On release-4's layouts the hand-off top was the frozen top and the ECO's register stood on no chain;
   `make handoff-check-selftest` and `make checks-selftest-sim-eco`, which feed those two states to the
-  new checks, have not yet run on release-5's layouts (the scan case failed as it should on a stand-in
-  netlist with one register renamed).
+  new checks, have not yet run on release-6's layouts (the scan case failed as it should on a stand-in
+  netlist with one register renamed). The stitch itself ran once, on release-5's routed slice
+  (eco-stitch-1): the new register joined a chain and the scan flush passed on that netlist.
+- Three mutants of the slice's draw survive (mutants-slice-1: 29 of 30 caught, 18 of 20 in control
+  logic, PASS): each changes behaviour only outside the interface's rules, two of them shown so by
+  proof; no legal test can catch them (runs/mutant_survivors.rst).
 
 - The released top differs from the development top-final-13 by the flow's three late changes
   (R52, R53 and the 12 ps threshold-swap margin); the table above keeps the development figures,
