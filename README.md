@@ -180,8 +180,13 @@ Open:
 - Release 1.1, the release with the frozen budgets and the mends of R54 to R57 (run release-6, a clean
   clone at a5ba1ea brought to fd5c152 with git before the slice's tree stage ran again), has not
   finished: when this file was written the slice had reached its finish (0 router markers, setup +11.9 ps at
-  SS and hold +5.1 ps at FF on the flow's extraction) and written its views; its sign-off with the
-  release bars and the ECO on it were running, and the top had finished its routed-layout repair (0 markers, setup
+  SS and hold +5.1 ps at FF on the flow's extraction) and written its views. Its sign-off with the
+  release bars (`signoff run --release signoff/flow_slice.toml`) ended SIGNOFF FAIL on one item: 27
+  checks passed (setup +3.7 ps at SS, hold +5.1 ps at FF, routing, DRC, LVS, equiv, IR, gatesim,
+  mutants), and `record` failed on the wire length, 509,540 um against the 523,410 um recorded for
+  release 1.0 in `runs/signoff.csv`, 2.7% lower where 2% may differ: the HB cells of R57 changed the
+  layout, and its figures have to be recorded again (`--record`) before the slice can pass. The ECO on
+  that slice was running, and the top had finished its routed-layout repair (0 markers, setup
   -10.4 ps at SS before its threshold swap) and was in its threshold swap. No sign-off verdict, flat timing, own check or hand-off of it had come out, so every
   sign-off figure in this file comes from release 1.0 or from the development build before it.
   Its predecessor release-5 was lost with its machine during the slice's routed-layout repair (R57).
