@@ -46,7 +46,7 @@ flow_slice,power_mw,45.6635
 flow_slice,setup_slack_ns,0.010198
 flow_slice,synth_cells,37294
 flow_slice,timed_endpoints,28554
-flow_slice,wire_length_um,523414
+flow_slice,wire_length_um,509543
 flow_slice_eco,bench_cycles,8738
 flow_slice_eco,bench_lookup_mpps,333.3
 flow_slice_eco,bench_verdict_latency_cycles,8

@@ -184,11 +184,13 @@ Open:
   release bars (`signoff run --release signoff/flow_slice.toml`) ended SIGNOFF FAIL on one item: 27
   checks passed (setup +3.7 ps at SS, hold +5.1 ps at FF, routing, DRC, LVS, equiv, IR, gatesim,
   mutants), and `record` failed on the wire length, 509,540 um against the 523,410 um recorded for
-  release 1.0 in `runs/signoff.csv`, 2.7% lower where 2% may differ: the HB cells of R57 changed the
-  layout, and its figures have to be recorded again (`--record`) before the slice can pass. The ECO on
-  that slice was running, and the top had finished its routed-layout repair (0 markers, setup
-  -10.4 ps at SS before its threshold swap) and was in its threshold swap. No sign-off verdict, flat timing, own check or hand-off of it had come out, so every
-  sign-off figure in this file comes from release 1.0 or from the development build before it.
+  release 1.0 in `runs/signoff.csv`, 2.7% lower where 2% may differ, since the HB cells of R57 changed
+  the layout. `signoff run --only routing --record` on that layout then wrote 509,543 um to
+  `runs/signoff.csv` (committed); the slice's full sign-off has not run again since, and the ECO'd
+  slice's recorded figures in that file are release 1.0's too. The ECO on that slice was running, and the top had reached its finish (setup +12.2 ps at SS, hold +5.2 ps at FF on the flow's
+  extraction) with its sign-off to follow. No other sign-off verdict, flat timing, own check or hand-off of it had come out, so the
+  sign-off figures in this file, but for the slice's above, come from release 1.0 or from the
+  development build before it.
   Its predecessor release-5 was lost with its machine during the slice's routed-layout repair (R57).
 - `make signoff` from a clean checkout takes longer than one working session of eight hours: in
   release-6 the slice's stages from synthesis to its finish took 4 h 13 min (synthesis to placement
