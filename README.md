@@ -15,16 +15,22 @@ under them with the sixteen egress stores along its south edge, the routing band
 PLL keep-out at the south-east corner. The slice alone is `runs/pictures/flow_slice_release.png`;
 the strip and the port buffer rows are drawn larger in [runs/condor_ftu_route.rst](runs/condor_ftu_route.rst).
 
-Release 1.0 (commit 86c2b5a, run release-4) is signed off: with the release bars `flow_slice`,
-`condor_ftu`, the slice after the late change (`flow_slice_eco`) and the top with it in all four
-instances (`condor_ftu_eco`) are SIGNOFF PASS, and flat timing and the project's own checks pass.
-Three of its parts fall short of the requirements, and the flow, constraints and checks from commit
-b95da20 on mend them: its hand-off top held the frozen slice (review R54), the slice's south outputs
-were budgeted at 550 ps where the placed top takes up to 833.8 ps (R55), and the late change's new
-register stood on no scan chain while the project's own checks ran only on the frozen netlists (R56).
-The release with these mends (run release-6, `make signoff SIGNOFF_FLAGS=--release` in a clean clone
-at commit fd5c152) has not finished, so nothing of it is signed off yet; State, Open, gives where it
-stands.
+Release 1.0 (commit 86c2b5a, run release-4) is the last release that finished, and it is signed
+off: with the release bars `flow_slice`, `condor_ftu`, the slice after the late change
+(`flow_slice_eco`) and the top with it in all four instances (`condor_ftu_eco`) are SIGNOFF PASS,
+and flat timing and the project's own checks pass. Three of its parts miss the requirements, and
+each stands as a miss in `signoff/pending` and under State, Open, until a release with its mend
+finishes:
+
+1. Its hand-off top holds the frozen slice, which thins PTP frames, in all four instances (review
+   R54); the top with the ECO'd slice was handed over by nothing.
+2. Its slice was signed off with 550 ps of output delay on the south outputs, where the placed top
+   takes up to 833.8 ps after `vrd_frame` (R55); no slice is signed off against the frozen budgets.
+3. The late change's new register `parsed_ptp_udp_reg` stands on no scan chain, and no scan flush,
+   four-state reset check or SLVT share has run on the ECO'd netlists (R56).
+
+The flow, constraints and checks from commit b95da20 on carry the mends of all three; no release
+with them has finished (State, Open).
 
 ## Release 1.0
 
@@ -127,16 +133,9 @@ Closed:
 
 - Release 1.0 (run release-4, commit 86c2b5a): `make signoff SIGNOFF_FLAGS=--release` from a clean
   clone, every step with status 0, four SIGNOFF PASS verdicts with the release bars, flat timing and
-  own checks passing, within the three shortfalls named above (R54 to R56).
+  own checks passing; its three misses are named above.
 - RTL of both levels at full size (four slices, 36 SRAMs), frozen with two changes named above.
-  Specification, interface, review table (R1 to R56) and integration notes in `doc/`.
-- The slice port budgets, frozen once for all four instances in `constraints/flow_slice.sdc` and both
-  slice sign-off configurations: each bus at its worst bit over two placements of the top
-  (top-place-11 and top-place-12) plus 10 ps (doc/plan.rst, Slice port budgets).
-- The mends of R54 to R56 in the flow and checks: `make handoff` hands over the ECO'd slice and the top
-  finished with it and holds them to what sign-off passed (`checks/handoff_check.py`); the ECO
-  stitches its new register into a scan chain; `make signoff` runs the project's own checks on the
-  ECO'd pair too (`own-checks-eco`) and then the hand-off.
+  Specification, interface, review table (R1 to R57) and integration notes in `doc/`.
 - Reference model, vectors and both testbenches; every run passes on the RTL. Coverage and mutants
   pass at both levels, also in CI.
 - The floorplan derived from the strip's cut budget (doc/plan.rst, runs/condor_ftu_floorplan.rst),
@@ -177,32 +176,36 @@ Closed:
 
 Open:
 
-- Release 1.1, the release with the frozen budgets and the mends of R54 to R57 (run release-6, a clean
-  clone at a5ba1ea brought to fd5c152 with git before the slice's tree stage ran again), has not
-  finished: when this file was written the slice had reached its finish (0 router markers, setup +11.9 ps at
-  SS and hold +5.1 ps at FF on the flow's extraction) and written its views. Its sign-off with the
-  release bars (`signoff run --release signoff/flow_slice.toml`) ended SIGNOFF FAIL on one item: 27
-  checks passed (setup +3.7 ps at SS, hold +5.1 ps at FF, routing, DRC, LVS, equiv, IR, gatesim,
-  mutants), and `record` failed on the wire length, 509,540 um against the 523,410 um recorded for
-  release 1.0 in `runs/signoff.csv`, 2.7% lower where 2% may differ, since the HB cells of R57 changed
-  the layout. `signoff run --only routing --record` on that layout then wrote 509,543 um to
-  `runs/signoff.csv` (committed); the slice's full sign-off has not run again since, and the ECO'd
-  slice's recorded figures in that file are release 1.0's too. The ECO on that slice was running, and the top had reached its finish (setup +12.2 ps at SS, hold +5.2 ps at FF on the flow's
-  extraction) with its sign-off to follow. No other sign-off verdict, flat timing, own check or hand-off of it had come out, so the
-  sign-off figures in this file, but for the slice's above, come from release 1.0 or from the
-  development build before it.
-  Its predecessor release-5 was lost with its machine during the slice's routed-layout repair (R57).
-- `make signoff` from a clean checkout takes longer than one working session of eight hours: in
-  release-6 the slice's stages from synthesis to its finish took 4 h 13 min (synthesis to placement
-  24 min, tree 8, global route 25, routing 68, clock touch-ups 1, repair 55, fix 40, threshold swap 2,
-  hold 26, finish 4; the flow at fd5c152), and the top's last stages, the ECO and both levels after
-  it, four sign-off runs and the own checks follow it. A release needs its build folder to survive
-  between sessions.
-- On release-4's layouts the hand-off top was the frozen top and the ECO's register stood on no chain;
-  `make handoff-check-selftest` and `make checks-selftest-sim-eco`, which feed those two states to the
-  new checks, have not yet run on release-6's layouts (the scan case failed as it should on a stand-in
-  netlist with one register renamed). The stitch itself ran once, on release-5's routed slice
-  (eco-stitch-1): the new register joined a chain and the scan flush passed on that netlist.
+- Release 1.1, the release with the frozen budgets and the mends of R54 to R57, has not finished.
+  Its run release-7 (`make signoff THREADS=8 BACKEND_THREADS=8 ECO_THREADS=8
+  SIGNOFF_FLAGS=--release` in a clean clone at commit 48a379f, whose flow equals fd5c152's)
+  runs on a new machine, since release-6 was lost with its build folder; when this file was written it
+  was in the slice's and the top's placement, and no stage, sign-off verdict, flat timing, own check
+  or hand-off of it had come out.
+- The three misses of release 1.0 named above, each a row of `signoff/pending`, with their mends in
+  the tree and not yet shown by a finished release:
+  - R54: `make handoff` builds the slice folder from the ECO'd slice and the top folder from the top
+    finished with it, with that pair's flat timing reports, and ends with `checks/handoff_check.py`;
+    neither it nor `make handoff-check-selftest`, which puts the frozen top in the top folder and
+    must fail, has run on a finished ECO'd pair.
+  - R55: each slice output and input bus is budgeted at its worst bit over the four instances of two
+    placements of the top plus 10 ps (for example `vrd_frame` 850 ps, `fwd_tvalid` 790 ps,
+    `mac_tready` 470 ps), frozen in `constraints/flow_slice.sdc` and both slice sign-off
+    configurations (doc/plan.rst, Slice port budgets); `make port-budgets` reads no port over them on
+    top-place-13 and on release-6's placement of the top (least margin 10.1 ps).
+    No slice has been signed off against them in a whole run: release-6's slice, with the release
+    bars, passed 27 checks and failed `record` alone, on a wire length that R57 had moved 2.7%, and
+    its full sign-off did not run again before that run was lost.
+  - R56: `flow/eco_ptp.tcl` stitches each new register into the chain ahead of the neighbour that
+    gives it its clock (run eco-stitch-1: the register joined a chain ahead of
+    `frame_control[1]_reg`, and the scan flush passed on that netlist); `make own-checks-eco` and
+    `make checks-selftest-sim-eco`, which takes the register off its chain again and must fail, have
+    not run on a finished ECO'd pair.
+- `make signoff` from a clean checkout takes longer than a working session of eight hours, so a
+  release needs its build folder to survive between sessions: in release-6 the slice's stages from
+  synthesis to its finish took 4 h 13 min (routing 68 min, routed-layout repair 55, fix 40, hold 26),
+  and the top's last stages, the ECO and both levels after it, four sign-off runs and the own checks
+  follow it. Release-6's build folder was lost with its machine.
 - Three mutants of the slice's draw survive (mutants-slice-1: 29 of 30 caught, 18 of 20 in control
   logic, PASS): each changes behaviour only outside the interface's rules, two of them shown so by
   proof; no legal test can catch them (runs/mutant_survivors.rst).
