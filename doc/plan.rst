@@ -1693,8 +1693,9 @@ frozen slice's folder.
    * - ``ptp-final-top``
      - the top with the ECO'd slice in all four instances, in
        ``build/eco/top/build/flow/condor_ftu``: the top's own layout from its
-       fix stage, its threshold swap run again on the ECO'd slice's views, and
-       its finish stage with the ECO'd slice's GDS
+       routed-layout repair (``5_3_eco``), its threshold swap and hold stage
+       run again on the ECO'd slice's views, and its finish stage with the
+       ECO'd slice's GDS
 
 You can point the stage at other inputs with make variables:
 ``ECO_FROZEN_DB`` (the frozen ``6_final.odb``, with ``ECO_FROZEN_SPEF``

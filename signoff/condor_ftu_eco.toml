@@ -13,10 +13,15 @@ synth = "build/flow/condor_ftu/1_synth.v"
 odb = "build/eco/top/build/flow/condor_ftu/6_final.odb"
 gds = "build/eco/top/build/flow/condor_ftu/6_final.gds"
 
+# The start is the database that the top with the ECO'd slice starts from (mk/eco.mk copies the
+# frozen top's routed-layout repair, TOP_VT_FROM = 5_3_eco); its threshold swap, hold stage and finish
+# then run again on the ECO'd slice's views. The frozen top's final layout cannot be the start: those
+# stages choose the same cells on the ECO'd views as on the frozen ones, so the two final databases
+# are the same file content (release-8), and signoff refuses a start that is the final layout itself.
 [frozen]
-start = "build/flow/condor_ftu/6_final.odb"
+start = "build/flow/condor_ftu/5_3_eco.odb"
 keep = ["logic", "pins", "pin_order", "outline"]
-reason = "the top keeps its layout; only its threshold swap runs again on the ECO'd slice's views"
+reason = "the top keeps its layout from its routed-layout repair on; only its threshold swap, hold stage and finish run again, on the ECO'd slice's views"
 
 [[mode]]
 name = "func"
