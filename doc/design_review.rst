@@ -617,7 +617,7 @@ in ``runs/``.
        reports of that pair, and ends with ``checks/handoff_check.py``, which
        holds each GDS, SPEF and netlist to what sign-off passed.
      - ``make handoff-check-selftest`` (the frozen top's netlist and GDS in
-       the top folder must fail) on a finished ECO'd pair (release-7), not yet run
+       the top folder must fail) on a finished ECO'd pair (release 1.1), not yet run
    * - R55
      - The slice's south outputs had a budget of 550 ps, but the placed top
        takes up to 833.8 ps after ``vrd_frame`` and 758.7 ps after
@@ -630,8 +630,10 @@ in ``runs/``.
        instances plus 10 ps, rounded up to 10 ps, in
        ``constraints/flow_slice.sdc`` and both slice sign-off
        configurations.
-     - top-place-13 (0 ports over the frozen budgets); slice sign-off and
-       flat timing on a finished release (release-7), not yet run
+     - top-place-13 (0 ports over the frozen budgets); release-9: the slice
+       SIGNOFF PASS against them with the default bars and flat timing of
+       its pair passing (hold +1.9 ps at FF); a finished release (release
+       1.1) with the release bars, not yet run
    * - R56
      - The ECO tied the scan input and enable of its new register
        ``parsed_ptp_udp_reg`` low, so it stood on no chain, and the scan
@@ -644,7 +646,7 @@ in ``runs/``.
      - eco-stitch-1 (the ECO on release-5's routed slice, stopped after the
        stitch: the register joins a chain ahead of ``frame_control[1]_reg``,
        and the scan flush passes on its netlist); scan flush on the ECO'd
-       netlists of a finished release (release-7) and ``make checks-selftest-sim-eco``, which
+       netlists of a finished release (release 1.1) and ``make checks-selftest-sim-eco``, which
        takes the register off its chain again and must fail, not yet run
    * - R57
      - The hold repair after the slice's clock tree put 1,287 BUFx2 into the

@@ -98,7 +98,7 @@ utilization:
 # SLVT share of each level's own cells
 slvt-share:
 	@failed=0; for level in $(LAYOUT_LEVELS); do \
-	    python3 checks/slvt_share.py --limit $(SLVT_LIMIT) $$level $(subst %,$$level,$(SLVT_NETLIST)) || failed=1; \
+	    python3 checks/slvt_share.py --limit $(SLVT_LIMIT) $$level $(subst %,$${level},$(SLVT_NETLIST)) || failed=1; \
 	done; exit $$failed
 
 # Self-test inputs: each case makes a bad copy of a good input at run time

@@ -62,4 +62,4 @@ flow_slice_eco,power_mw,45.6774
 flow_slice_eco,setup_slack_ns,0.009704
 flow_slice_eco,synth_cells,37359
 flow_slice_eco,timed_endpoints,28556
-flow_slice_eco,wire_length_um,524292
+flow_slice_eco,wire_length_um,510881

@@ -177,11 +177,28 @@ Closed:
 Open:
 
 - Release 1.1, the release with the frozen budgets and the mends of R54 to R57, has not finished.
-  Its run release-7 (`make signoff THREADS=8 BACKEND_THREADS=8 ECO_THREADS=8
-  SIGNOFF_FLAGS=--release` in a clean clone at commit 48a379f, whose flow equals fd5c152's)
-  runs on a new machine, since release-6 was lost with its build folder; when this file was written it
-  was in the slice's and the top's placement, and no stage, sign-off verdict, flat timing, own check
-  or hand-off of it had come out.
+  Runs release-7 and release-8 were lost with their machines. Run release-9 (`make signoff` with the
+  Makefile's default threads in a clean clone at commit 8100844; excerpts in
+  `runs/checks/release_9.txt`) had, when this file was written, these results:
+  - `flow_slice` SIGNOFF PASS with the default bars (29 checks, setup +3.7 ps, hold +5.1 ps), on the
+    frozen port budgets; `condor_ftu` SIGNOFF PASS (30 checks, setup +1.7 ps, hold +3.8 ps).
+  - The own checks of that pair passed (status 0): flat timing in func and shift at SS and FF
+    (setup +11.9 ps at SS, hold +1.9 ps at FF), scan flush and four-state reset check of both levels,
+    utilization and SLVT share.
+  - `flow_slice_eco` SIGNOFF FAIL on `record` alone (29 checks passed): its wire length, 510,880 um,
+    lay 2.6% under the figure recorded from release 1.0 (524,292 um), after R57's HB hold cells changed
+    the slice's layout, as for the slice in release-6. `signoff run --only routing --record` on
+    release-9's ECO'd slice wrote 510,881 um to `runs/signoff.csv`; no full sign-off of the ECO'd slice
+    has run against the new figure.
+  - `condor_ftu_eco`: `[frozen]` now starts from the top's routed-layout repair (`5_3_eco.odb`), the
+    database that the top with the ECO'd slice is built from. On release-9's layouts the frozen top's
+    and the ECO'd top's `6_final.odb` have the same SHA-256, which signoff refuses as a start; `signoff
+    run --only frozen` against `5_3_eco.odb` passed 4 of 4 items (logic, pins, pin order, outline:
+    0 changes; 116 cells added, 141 resized, 3 moved). Its full sign-off had not ended.
+  - The ECO'd pair's own checks: `make slvt-share-eco` failed on a missing path
+    (`build/signoff//layout/final.v`, the shell read `$level_eco` as one variable); the make rule is
+    mended in the tree and `make slvt-share-eco` then passed on release-9's ECO'd layouts, but the
+    ECO'd pair's own checks, the hand-off and the self-tests had not come out.
 - The three misses of release 1.0 named above, each a row of `signoff/pending`, with their mends in
   the tree and not yet shown by a finished release:
   - R54: `make handoff` builds the slice folder from the ECO'd slice and the top folder from the top
@@ -193,9 +210,10 @@ Open:
     `mac_tready` 470 ps), frozen in `constraints/flow_slice.sdc` and both slice sign-off
     configurations (doc/plan.rst, Slice port budgets); `make port-budgets` reads no port over them on
     top-place-13 and on release-6's placement of the top (least margin 10.1 ps).
-    No slice has been signed off against them in a whole run: release-6's slice, with the release
-    bars, passed 27 checks and failed `record` alone, on a wire length that R57 had moved 2.7%, and
-    its full sign-off did not run again before that run was lost.
+    Release-9's slice is SIGNOFF PASS against them with the default bars, and the flat timing of the
+    pair built with them passes; no sign-off of a slice built with them has passed with the release
+    bars (release-6's slice passed 27 checks and failed `record` alone, before the figure was
+    recorded again), and no release with them has finished.
   - R56: `flow/eco_ptp.tcl` stitches each new register into the chain ahead of the neighbour that
     gives it its clock (run eco-stitch-1: the register joined a chain ahead of
     `frame_control[1]_reg`, and the scan flush passed on that netlist); `make own-checks-eco` and
