@@ -194,7 +194,9 @@ Open:
     database that the top with the ECO'd slice is built from. On release-9's layouts the frozen top's
     and the ECO'd top's `6_final.odb` have the same SHA-256, which signoff refuses as a start; `signoff
     run --only frozen` against `5_3_eco.odb` passed 4 of 4 items (logic, pins, pin order, outline:
-    0 changes; 116 cells added, 141 resized, 3 moved). Its full sign-off had not ended.
+    0 changes; 116 cells added, 141 resized, 3 moved). Its full sign-off in release-9 passed 30
+    checks, frozen among them, and failed `levels` alone, which read the ECO'd slice's FAIL verdict
+    (the `record` figure above); setup +1.7 ps, hold +3.8 ps.
   - The ECO'd pair's own checks: `make slvt-share-eco` failed on a missing path
     (`build/signoff//layout/final.v`, the shell read `$level_eco` as one variable); the make rule is
     mended in the tree and `make slvt-share-eco` then passed on release-9's ECO'd layouts, but the
