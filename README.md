@@ -179,7 +179,7 @@ Open:
 - Release 1.1, the release with the frozen budgets and the mends of R54 to R57, has not finished.
   Runs release-7 and release-8 were lost with their machines. Run release-9 (`make signoff` with the
   Makefile's default threads in a clean clone at commit 8100844; excerpts in
-  `runs/checks/release_9.txt`) had, when this file was written, these results:
+  `runs/checks/release_9.txt`) ended after 6 h 5 min with status 1:
   - `flow_slice` SIGNOFF PASS with the default bars (29 checks, setup +3.7 ps, hold +5.1 ps), on the
     frozen port budgets; `condor_ftu` SIGNOFF PASS (30 checks, setup +1.7 ps, hold +3.8 ps).
   - The own checks of that pair passed (status 0): flat timing in func and shift at SS and FF
@@ -188,25 +188,30 @@ Open:
   - `flow_slice_eco` SIGNOFF FAIL on `record` alone (29 checks passed): its wire length, 510,880 um,
     lay 2.6% under the figure recorded from release 1.0 (524,292 um), after R57's HB hold cells changed
     the slice's layout, as for the slice in release-6. `signoff run --only routing --record` on
-    release-9's ECO'd slice wrote 510,881 um to `runs/signoff.csv`; no full sign-off of the ECO'd slice
-    has run against the new figure.
-  - `condor_ftu_eco`: `[frozen]` now starts from the top's routed-layout repair (`5_3_eco.odb`), the
-    database that the top with the ECO'd slice is built from. On release-9's layouts the frozen top's
-    and the ECO'd top's `6_final.odb` have the same SHA-256, which signoff refuses as a start; `signoff
-    run --only frozen` against `5_3_eco.odb` passed 4 of 4 items (logic, pins, pin order, outline:
-    0 changes; 116 cells added, 141 resized, 3 moved). Its full sign-off in release-9 passed 30
-    checks, frozen among them, and failed `levels` alone, which read the ECO'd slice's FAIL verdict
-    (the `record` figure above); setup +1.7 ps, hold +3.8 ps.
-  - The ECO'd pair's own checks: `make slvt-share-eco` failed on a missing path
-    (`build/signoff//layout/final.v`, the shell read `$level_eco` as one variable); the make rule is
-    mended in the tree and `make slvt-share-eco` then passed on release-9's ECO'd layouts, but the
-    ECO'd pair's own checks, the hand-off and the self-tests had not come out.
+    release-9's ECO'd slice wrote 510,881 um to `runs/signoff.csv` (commit fb2fc40).
+  - `condor_ftu_eco` SIGNOFF FAIL on `levels` alone (30 checks passed, `frozen` among them), which
+    read the ECO'd slice's FAIL verdict. `[frozen]` starts from the top's routed-layout repair
+    (`5_3_eco.odb`, commit 8100844), since the frozen top's and the ECO'd top's `6_final.odb` have the
+    same SHA-256 and signoff refuses a start equal to the final layout.
+  - The ECO'd pair's own checks passed but for `make slvt-share-eco`, which failed on a missing path
+    (`build/signoff//layout/final.v`: the shell read `$level_eco` as one variable; mended in
+    commit fb2fc40). Flat timing of the ECO'd pair passed in both modes (setup +2.7 ps at SS, hold
+    +0.9 ps at FF), and the scan flush found `parsed_ptp_udp_reg` on chain 1 (1,644 flops).
+  - `make handoff` wrote both folders and `handoff-check` failed on the two FAIL verdicts.
+- Run release-9-tail (excerpts in `runs/checks/release_9_tail.txt`) ran the failed steps again at
+  commit 1b704dd on release-9's build folder, whose layouts come from flow files that 1b704dd leaves
+  unchanged: `flow_slice_eco` SIGNOFF PASS (30 checks, setup +2.7 ps, hold +5.1 ps),
+  `condor_ftu_eco` SIGNOFF PASS (31 checks, `frozen` and `levels` among them, setup +1.7 ps, hold
+  +3.8 ps), `handoff-check` PASS, `make slvt-share-eco` PASS (SLVT 1.38% and 0.46%), and the two
+  self-tests, `make checks-selftest-sim-eco` and `make handoff-check-selftest`, PASS. It is not a
+  `make signoff` from a clean checkout, and it used the default bars. Run release-10, `make signoff`
+  in a clean clone at 1b704dd, had not finished when this file was written.
 - The three misses of release 1.0 named above, each a row of `signoff/pending`, with their mends in
-  the tree and not yet shown by a finished release:
+  the tree and not yet shown by a finished release with the release bars:
   - R54: `make handoff` builds the slice folder from the ECO'd slice and the top folder from the top
     finished with it, with that pair's flat timing reports, and ends with `checks/handoff_check.py`;
-    neither it nor `make handoff-check-selftest`, which puts the frozen top in the top folder and
-    must fail, has run on a finished ECO'd pair.
+    on release-9's ECO'd pair it passed (run release-9-tail), and `make handoff-check-selftest`,
+    which puts the frozen top in the top folder, failed it as it must.
   - R55: each slice output and input bus is budgeted at its worst bit over the four instances of two
     placements of the top plus 10 ps (for example `vrd_frame` 850 ps, `fwd_tvalid` 790 ps,
     `mac_tready` 470 ps), frozen in `constraints/flow_slice.sdc` and both slice sign-off
@@ -219,10 +224,11 @@ Open:
   - R56: `flow/eco_ptp.tcl` stitches each new register into the chain ahead of the neighbour that
     gives it its clock (run eco-stitch-1: the register joined a chain ahead of
     `frame_control[1]_reg`, and the scan flush passed on that netlist); `make own-checks-eco` and
-    `make checks-selftest-sim-eco`, which takes the register off its chain again and must fail, have
-    not run on a finished ECO'd pair.
-- `make signoff` from a clean checkout takes longer than a working session of eight hours, so a
-  release needs its build folder to survive between sessions: in release-6 the slice's stages from
+    `make checks-selftest-sim-eco`, which takes the register off its chain again and must fail, ran on
+    release-9's ECO'd pair: the own checks passed (`slvt-share-eco` in run release-9-tail, after its
+    mend) and the self-test failed the netlist without the register on a chain, as it must.
+- `make signoff` from a clean checkout takes about six hours with the Makefile's default threads
+  (release-9: 6 h 5 min), close to a working session of eight hours; in release-6 the slice's stages from
   synthesis to its finish took 4 h 13 min (routing 68 min, routed-layout repair 55, fix 40, hold 26),
   and the top's last stages, the ECO and both levels after it, four sign-off runs and the own checks
   follow it. Release-6's build folder was lost with its machine.
