@@ -616,10 +616,10 @@ in ``runs/``.
        top folder from the top finished with it, copies the flat timing
        reports of that pair, and ends with ``checks/handoff_check.py``, which
        holds each GDS, SPEF and netlist to what sign-off passed.
-     - release-9-tail: ``handoff-check`` passes on release-9's ECO'd pair
-       and ``make handoff-check-selftest`` (the frozen top's netlist and GDS
-       in the top folder) fails it, as it must; a finished release (release
-       1.1) with the release bars, not yet run
+     - release-9-tail and release-10: ``handoff-check`` passes on the ECO'd
+       pair; release-9-tail: ``make handoff-check-selftest`` (the frozen
+       top's netlist and GDS in the top folder) fails it, as it must; a
+       finished release (release 1.1) with the release bars, not yet run
    * - R55
      - The slice's south outputs had a budget of 550 ps, but the placed top
        takes up to 833.8 ps after ``vrd_frame`` and 758.7 ps after
@@ -647,11 +647,11 @@ in ``runs/``.
        (``own-checks-eco``).
      - eco-stitch-1 (the ECO on release-5's routed slice, stopped after the
        stitch: the register joins a chain ahead of ``frame_control[1]_reg``,
-       and the scan flush passes on its netlist); release-9 and
-       release-9-tail: on release-9's ECO'd netlists the register stands on
-       chain 1, the scan flush, reset check and SLVT share pass, and ``make
-       checks-selftest-sim-eco``, which takes the register off its chain
-       again, fails as it must; a finished release (release 1.1) with the
+       and the scan flush passes on its netlist); release-9, release-9-tail
+       and release-10: on the ECO'd netlists the register stands on
+       chain 1 and the scan flush, reset check and SLVT share pass;
+       release-9-tail: ``make checks-selftest-sim-eco``, which takes the
+       register off its chain again, fails as it must; a finished release (release 1.1) with the
        release bars, not yet run
    * - R57
      - The hold repair after the slice's clock tree put 1,287 BUFx2 into the

@@ -30,7 +30,14 @@ finishes:
    four-state reset check or SLVT share has run on the ECO'd netlists (R56).
 
 The flow, constraints and checks from commit b95da20 on carry the mends of all three; no release
-with them has finished (State, Open).
+with them has finished with the release bars (State, Open). With the default bars, `make signoff`
+in a clean clone at commit 1b704dd (run release-10, 5 h 42 min, excerpts in
+`runs/checks/release_10.txt`) ends with status 0: `flow_slice` (29 checks, setup +3.7 ps, hold
++5.1 ps), `condor_ftu` (30 checks, +1.7 ps, +3.8 ps), `flow_slice_eco` (30 checks, +2.7 ps,
++5.1 ps) and `condor_ftu_eco` (31 checks, `frozen` and `levels` among them, +1.7 ps, +3.8 ps) are
+SIGNOFF PASS; the own checks of both pairs pass (flat timing of the ECO'd pair: setup +2.7 ps at SS,
+hold +0.9 ps at FF); and `make handoff` writes the ECO'd slice and the top with it, which
+`handoff-check` holds to the signed-off layouts.
 
 ## Release 1.0
 
@@ -205,7 +212,8 @@ Open:
   +3.8 ps), `handoff-check` PASS, `make slvt-share-eco` PASS (SLVT 1.38% and 0.46%), and the two
   self-tests, `make checks-selftest-sim-eco` and `make handoff-check-selftest`, PASS. It is not a
   `make signoff` from a clean checkout, and it used the default bars. Run release-10, `make signoff`
-  in a clean clone at 1b704dd, had not finished when this file was written.
+  in a clean clone at 1b704dd on an empty build folder, then ended with status 0 in 5 h 42 min, with
+  every step at 0 and the same slacks as release-9 and release-9-tail (`runs/checks/release_10.txt`).
 - The three misses of release 1.0 named above, each a row of `signoff/pending`, with their mends in
   the tree and not yet shown by a finished release with the release bars:
   - R54: `make handoff` builds the slice folder from the ECO'd slice and the top folder from the top
@@ -228,7 +236,7 @@ Open:
     release-9's ECO'd pair: the own checks passed (`slvt-share-eco` in run release-9-tail, after its
     mend) and the self-test failed the netlist without the register on a chain, as it must.
 - `make signoff` from a clean checkout takes about six hours with the Makefile's default threads
-  (release-9: 6 h 5 min), close to a working session of eight hours; in release-6 the slice's stages from
+  (release-9: 6 h 5 min; release-10: 5 h 42 min), close to a working session of eight hours; in release-6 the slice's stages from
   synthesis to its finish took 4 h 13 min (routing 68 min, routed-layout repair 55, fix 40, hold 26),
   and the top's last stages, the ECO and both levels after it, four sign-off runs and the own checks
   follow it. Release-6's build folder was lost with its machine.
