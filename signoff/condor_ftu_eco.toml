@@ -13,11 +13,7 @@ synth = "build/flow/condor_ftu/1_synth.v"
 odb = "build/eco/top/build/flow/condor_ftu/6_final.odb"
 gds = "build/eco/top/build/flow/condor_ftu/6_final.gds"
 
-# The start is the database that the top with the ECO'd slice starts from (mk/eco.mk copies the
-# frozen top's routed-layout repair, TOP_VT_FROM = 5_3_eco); its threshold swap, hold stage and finish
-# then run again on the ECO'd slice's views. The frozen top's final layout cannot be the start: those
-# stages choose the same cells on the ECO'd views as on the frozen ones, so the two final databases
-# are the same file content (release-8), and signoff refuses a start that is the final layout itself.
+# The start is the frozen top's routed-layout repair, which the ECO'd top is copied from.
 [frozen]
 start = "build/flow/condor_ftu/5_3_eco.odb"
 keep = ["logic", "pins", "pin_order", "outline"]
